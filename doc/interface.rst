@@ -1,0 +1,259 @@
+.. ============================================================================
+.. interface.rst: ports, registers and transfer rules
+.. ============================================================================
+
+=====================================
+barisal-lvd interface specification
+=====================================
+
+1 Clocks and resets
+===================
+
+The block has three clocks, asynchronous to each other, and a reset for
+each.
+
+.. table:: Clocks and resets
+
+   ===========  ===========  ========  ==================================
+   Clock        Period       Reset     Reset acts
+   ===========  ===========  ========  ==================================
+   ``core_clk`` 1.111 ns     ``rst_n`` synchronously, through a two-flop
+                                       synchronizer
+   ``pclk``     5.0 ns       presetn   synchronously, through a two-flop
+                                       synchronizer
+   ``tck``      40 ns        trst_n    asynchronously on the TAP's flops
+   ===========  ===========  ========  ==================================
+
+``rst_n`` and ``presetn`` must be held low for at least four cycles of their
+clock, with the clock running. ``trst_n`` acts with ``tck`` stopped.
+
+1.1 Core reset alone
+--------------------
+
+A core reset aborts every candidate, in the top and in the engines, and
+discards every result not yet accepted on ``res``. A running BIST ends with
+its abort flag set (Section 6.3). The APB registers and the TAP keep their
+state. The core-side copy of CTRL returns to the register's value within
+four ``pclk`` and four ``core_clk`` cycles after release, and the core
+accepts no candidate before that. The counters of Section 5 are core
+registers and clear. ``llr_ready`` is low during the reset and for at least
+two cycles after it. ``res_valid`` is low during the reset.
+
+A candidate cut by a core reset gives no result. The first beat accepted
+after the reset is always taken as a first beat, with its descriptor. The
+LLR source is in the same reset domain: it must drop the interrupted
+candidate and start its next transfer with a first beat.
+
+1.2 APB reset alone
+-------------------
+
+An APB reset returns CTRL to its default, which the core takes up within
+four ``pclk`` and four ``core_clk`` cycles after release. Candidates in
+flight complete. ``pready`` is low during the reset and for two ``pclk``
+cycles after it.
+
+1.3 TAP reset alone
+-------------------
+
+A TAP reset (``trst_n`` low, or five ``tck`` cycles with ``tms`` high) puts
+the TAP in Test-Logic-Reset with IDCODE selected, clears the TAP's BIST
+status copy and aborts a running BIST. Decoding goes on.
+
+2 Top ports
+===========
+
+.. table:: Ports of ``barisal_lvd``
+
+   =================  ====  =====  ========  =====================================
+   Port               Dir   Width  Clock     Function
+   =================  ====  =====  ========  =====================================
+   ``core_clk``       in    1      --        core clock
+   ``rst_n``          in    1      --        core reset, active low
+   ``llr_valid``      in    1      core_clk  beat valid
+   ``llr_ready``      out   1      core_clk  beat accepted when both are high
+   ``llr_data``       in    48     core_clk  eight 6-bit LLRs, lane l in 6l+5:6l
+   ``llr_desc``       in    32     core_clk  descriptor, first beat only
+   ``llr_last``       in    1      core_clk  last beat of a candidate
+   ``res_valid``      out   1      core_clk  result valid
+   ``res_ready``      in    1      core_clk  result accepted when both are high
+   ``res_data``       out   96     core_clk  result (spec Section 3.2)
+   ``pclk``           in    1      --        APB clock
+   ``presetn``        in    1      --        APB reset, active low
+   ``psel``           in    1      pclk      APB4
+   ``penable``        in    1      pclk      APB4
+   ``pwrite``         in    1      pclk      APB4
+   ``paddr``          in    12     pclk      APB4, byte address
+   ``pwdata``         in    32     pclk      APB4
+   ``pstrb``          in    4      pclk      APB4 byte strobes
+   ``pprot``          in    3      pclk      APB4, ignored
+   ``prdata``         out   32     pclk      APB4
+   ``pready``         out   1      pclk      APB4
+   ``pslverr``        out   1      pclk      APB4
+   ``tck``            in    1      --        TAP clock
+   ``tms``            in    1      tck       TAP
+   ``tdi``            in    1      tck       TAP
+   ``tdo``            out   1      tck       TAP, launched on the rising edge
+   ``trst_n``         in    1      --        TAP reset, active low
+   ``scan_en``        in    1      --        scan shift enable
+   ``scan_in``        in    35     --        scan chain inputs
+   ``scan_out``       out   35     --        scan chain outputs
+   =================  ====  =====  ========  =====================================
+
+Both streams follow the usual valid/ready rule: a transfer takes place at a
+rising edge where valid and ready are both high, and a source holds valid and
+its data until then. ``llr_ready`` may fall and rise at any time. Results
+leave in completion order, not arrival order, and the tag identifies them.
+
+2.1 Requests that meet
+----------------------
+
+.. table:: Outcomes where requests meet
+
+   ============================================  ===================================================
+   Case                                          Outcome
+   ============================================  ===================================================
+   Two engines finish in the same cycle          both results leave, in an order that is free
+   An error result beside engine results         the error result takes a turn of the round-robin
+                                                 output stage, in an order that is free
+   APB write of CTRL while a candidate arrives   ENABLE and ENGINE_MASK are read at each first beat
+                                                 and dispatch; a candidate already accepted or
+                                                 dispatched completes
+   BIST start while an engine decodes            the engine takes no new candidate, finishes the
+                                                 candidates it holds, then runs BIST
+   A load into an engine that is decoding        the load shares the soft buffer's single port and
+                                                 may take up to 1.6 times as many cycles
+   APB read of a counter while it counts         the value read is one the counter held within the
+                                                 last eight ``core_clk`` and four ``pclk`` cycles
+   ============================================  ===================================================
+
+3 Engine ports
+==============
+
+Every engine port lies on the engine's spine edge and is registered inside
+the engine.
+
+.. table:: Ports of ``lvd_engine``
+
+   =================  ====  =====  =================================================
+   Port               Dir   Width  Function
+   =================  ====  =====  =================================================
+   ``core_clk``       in    1      clock
+   ``rst_n``          in    1      synchronous reset, active low, registered again
+   ``ld_valid``       in    1      load word valid
+   ``ld_ready``       out   1      load word accepted when both are high
+   ``ld_last``        in    1      last word of a candidate
+   ``ld_data``        in    32     engine descriptor, then K soft words
+   ``res_valid``      out   1      result valid
+   ``res_ready``      in    1      result accepted when both are high
+   ``res_data``       out   96     result, ENGINE field 0
+   ``bist_start``     in    1      one-cycle request to run BIST
+   ``bist_mode``      in    1      data background: 0 solid, 1 checkerboard
+   ``bist_abort``     in    1      ends a pending or running BIST while high
+   ``bist_busy``      out   1      a BIST request is pending or running
+   ``bist_done``      out   1      one cycle at the end of a run, aborted or not
+   ``bist_fail``      out   12     sticky fail flag of each macro, held to next start
+   ``res_list_acs``   out   4      LIST_ACS, the number of list ACS units (constant)
+   ``scan_en``        in    1      scan shift enable
+   ``scan_in``        in    4      scan chain inputs
+   ``scan_out``       out   4      scan chain outputs
+   =================  ====  =====  =================================================
+
+``ld_ready`` is high while a soft-buffer half is free or a load is in
+progress, the engine is out of reset and no BIST is pending or running. The
+first word after reset or after a word with ``ld_last`` is a descriptor. A
+load of K soft words must end with ``ld_last`` on word K; the top never
+sends another length.
+
+Fail flag bits: 0 soft buffer, 1 to 8 metric banks 0 to 7, 9 to 11 survivor
+macros 0 to 2.
+
+4 Result stream
+===============
+
+The format is in *barisal-lvd design specification*, Section 3.2. A result
+with ERROR = 0 comes from engine ENGINE.
+
+5 Registers
+===========
+
+The APB4 register file has zero wait states (``pready`` high outside reset).
+Byte addresses are given. An access to any other address, or a write to a
+read-only register, completes with ``pslverr`` high, returns zero and changes
+nothing. ``pstrb`` selects the bytes written. ``pprot`` is ignored.
+
+.. table:: Register map
+
+   ======  ==========  ====  ============  =========================================
+   Offset  Name        Type  Reset         Fields
+   ======  ==========  ====  ============  =========================================
+   0x000   ID          RO    0x4C56_010P   block identification, version 1.0,
+                                           bits 3:0 the engines' LIST_ACS (P)
+   0x004   CTRL        RW    0x0000_FF01   bit 0 ENABLE: take new candidates;
+                                           bits 15:8 ENGINE_MASK: engines that may
+                                           receive candidates; other bits read 0
+   0x008   STATUS      RO    --            bits 7:0 engine holds a candidate;
+                                           bits 15:8 engine in BIST; bit 16 core in
+                                           reset
+   0x00C   CANDIDATES  RO    0             bits 15:0 candidates accepted; bits
+                                           31:16 error results issued
+   0x010   OUTCOMES    RO    0             bits 15:0 results with PASS = 1; bits
+                                           31:16 decoded results with PASS = 0
+   ======  ==========  ====  ============  =========================================
+
+The counters wrap at 65,536 and clear on a core reset. STATUS bit 16 reads 1
+while the core is in reset, and STATUS, CANDIDATES and OUTCOMES read their
+reset values then.
+
+ENABLE = 0 holds ``llr_ready`` low at the next first beat. A candidate whose
+first beat has been accepted completes. ENGINE_MASK = 0 with ENABLE = 1
+leaves candidates waiting in the top.
+
+6 Test access port
+==================
+
+6.1 Instructions
+----------------
+
+The TAP follows IEEE 1149.1 for its state machine, with a 4-bit instruction
+register that captures 0001. It has no boundary-scan register.
+
+.. table:: Instructions
+
+   ======  ============  ======  =============================================
+   Code    Name          Length  Data register
+   ======  ============  ======  =============================================
+   0001    IDCODE        32      0x1B1D_0001, selected in Test-Logic-Reset
+   0100    BIST_CTRL     9       bits 7:0 engine mask, bit 8 mode
+   0101    BIST_STATUS   98      bit 0 done, bit 1 abort, bits 97:2 fail flags
+                                 (engine e's 12 flags at 12e+13:12e+2)
+   1111    BYPASS        1       bypass; every other code also selects it
+   ======  ============  ======  =============================================
+
+Registers shift least significant bit first. BIST_CTRL captures its last
+written value. Update-DR of BIST_CTRL with a nonzero mask starts a run and
+clears the status copy (done 0, abort 0, fail flags 0). Update-DR while a
+run is pending changes nothing.
+
+``tdo`` is launched on the rising edge of ``tck``: it carries, in each tck
+cycle, the bit that IEEE 1149.1 requires in that cycle, but it changes at the
+rising edge that begins the cycle. Sample it on the falling edge. The chip's
+TAP network retimes it to the falling edge at its pin.
+
+6.2 BIST
+--------
+
+BIST runs March C- on all twelve macros of each selected engine at once:
+w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0. Data 0 is all zeros
+in mode 0 and alternates 0101... by bit and address (bit b of word w is
+(b + w) mod 2) in mode 1; data 1 is its complement.
+
+A selected engine takes no new candidate, finishes the candidates it holds,
+then runs. The status copy shows done when every selected engine has ended.
+
+6.3 Abort
+---------
+
+A core reset during a pending run ends it, and the status copy then shows
+done and abort. A start issued while the core is in reset is reported the
+same way. A TAP reset aborts the run in the core and clears the status copy.
+The status copy never shows an earlier run's result for the current run.

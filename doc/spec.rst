@@ -1,0 +1,442 @@
+.. ============================================================================
+.. spec.rst: barisal-lvd design specification
+.. ============================================================================
+
+==========================================
+barisal-lvd list Viterbi decoder
+==========================================
+
+1 Design
+========
+
+barisal-lvd decodes the LTE PDCCH and PBCH blind-decoding candidates of a
+handset modem. The code is the LTE tail-biting convolutional code of
+TS 36.212, Section 5.1.3.1: rate 1/3, constraint length 7, generators 133,
+171 and 165 octal, 64 states. A candidate carries K bits, 24 <= K <= 80, of
+which the last 16 are a CRC-16 masked with the RNTI (on PBCH with the
+antenna-port mask). The decoder is the two-pass list decoder of
+"Improved List Decoding of Tail-biting Convolutional Codes" (Fedorenko,
+Trefilov, Wei), Section III, with a list size of four.
+
+The block is built in ASAP7 for a 1.111 ns ``core_clk`` (0.9 GHz) at the SS
+corner. It has two levels.
+
+.. table:: Levels
+
+   ====================  ===============  ============================  ======
+   Level                 Module           Instances                     Macros
+   ====================  ===============  ============================  ======
+   engine, hard block    ``lvd_engine``   ``u_engine_0`` .. ``_7``      12
+   top                   ``barisal_lvd``  1                             none
+   ====================  ===============  ============================  ======
+
+The top takes LLRs on a valid/ready stream, de-rate-matches each candidate
+into saturating accumulators, and loads it into a free engine. An engine
+decodes it in two passes and returns one result, which the top merges onto
+the result stream. Ports, registers and transfer rules are given in
+*barisal-lvd interface specification*. This document gives the function
+exactly enough for a bit-exact reference model (``model/lvd_model.c``) and
+the engine schedule that the RTL implements.
+
+2 Code and candidate
+====================
+
+2.1 Encoder
+-----------
+
+Bit ``c_i`` (i = 0 .. K-1) enters the encoder at trellis step i. The state
+before step i is the 6-bit number
+
+   S_i = c_{i-1}·32 + c_{i-2}·16 + ... + c_{i-6},  indices mod K
+
+so the state after the last step equals the state before the first
+(tail-biting). A step from state s with input b goes to
+``s' = b·32 + (s >> 1)``. The 7-bit word ``w = b·64 + s`` gives the three code
+bits ``o_n = parity(w AND G_n)`` with G_0 = 133, G_1 = 171 and G_2 = 165
+octal. The code bit streams are ``d^(n)_i = o_n`` at step i.
+
+The two predecessors of a state s' are ``a = (s' AND 31)·2`` (x = 0) and
+``a + 1`` (x = 1), and the input bit of the step into s' is ``s' >> 5``.
+Butterfly j (0 .. 31) reads states 2j and 2j+1 and writes states j and j+32.
+
+2.2 CRC
+-------
+
+The first A = K-16 bits are information bits ``a_0 .. a_{A-1}``
+(``a_k = c_k``). The parity bits ``p_0 .. p_15`` are the remainder of
+``a(D)·D^16`` divided by ``D^16 + D^12 + D^5 + 1``, with ``a_0`` the highest
+power and a register that starts at zero (TS 36.212, Section 5.1.1). The
+candidate carries ``c_{A+k} = p_k XOR m_k``, where the mask bit ``m_k`` is
+bit 15-k of the descriptor's 16-bit mask field (``m_0`` is the mask's most
+significant bit, as ``x_rnti,0`` is in TS 36.212, Section 5.3.3.2.3).
+
+2.3 Rate matching
+-----------------
+
+Each stream passes the sub-block interleaver of TS 36.212, Section 5.1.4.2.1,
+with 32 columns, R = ceil(K/32) rows and N_D = 32R - K dummy bits in front.
+The column permutation is
+
+   P = 1 17 9 25 5 21 13 29 3 19 11 27 7 23 15 31
+       0 16 8 24 4 20 12 28 2 18 10 26 6 22 14 30
+
+With the dummy bits removed, the circular buffer holds exactly 3K entries:
+the interleaved stream 0, then stream 1, then stream 2. Code bit
+``d^(n)_i`` sits at buffer position ``n·K + q(i)``, where
+
+- k = N_D + i, row = k div 32, col = k mod 32,
+- pc is the index with P[pc] = col,
+- q(i) = pc·R + row - #{ j < pc : P[j] < N_D } - (1 if col < N_D else 0).
+
+The transmitted sequence starts at position 0 (k0 = 0 for convolutional
+codes), so the e-th transmitted bit, e = 0 .. E-1, is buffer position
+``e mod 3K``. E is 72, 144, 288 or 576 for PDCCH aggregation levels 1, 2, 4
+and 8, and 1920 or 1728 for PBCH (normal and extended cyclic prefix).
+
+2.4 LLR convention
+------------------
+
+An LLR is a 6-bit two's-complement number. A positive value favours a
+transmitted 0.
+
+3 Descriptor and result
+=======================
+
+3.1 Candidate descriptor
+------------------------
+
+``llr_desc`` is sampled on the first beat of each candidate and ignored on
+the others.
+
+.. table:: Descriptor fields
+
+   ========  ======  ===================================================
+   Bits      Field   Meaning
+   ========  ======  ===================================================
+   15:0      MASK    CRC mask (RNTI, or the PBCH antenna-port mask)
+   22:16     K       payload length in bits, CRC included, 24 to 80
+   25:23     ECODE   0: E = 72, 1: 144, 2: 288, 3: 576, 4: 1920, 5: 1728,
+                     6 and 7 reserved
+   31:26     TAG     returned in the result
+   ========  ======  ===================================================
+
+A candidate is E/8 beats long, and its last beat carries ``llr_last``.
+
+3.2 Result
+----------
+
+Every accepted candidate gives exactly one result.
+
+.. table:: Result fields (``res_data``)
+
+   ======  ========  =====================================================
+   Bits    Field     Meaning
+   ======  ========  =====================================================
+   63:0    INFO      a_k in bit k, zero above bit A-1
+   69:64   TAG       the descriptor's tag
+   70      PASS      1 when the released path's CRC matches its mask
+   72:71   RANK      list rank of the released path (0 when PASS is 0)
+   82:73   DIST      released path metric minus rank-0 metric (0 when
+                     PASS is 0)
+   85:83   ENGINE    engine number, written by the top (0 in error results)
+   87:86   ERROR     0 decoded, 1 K out of range, 2 reserved ECODE,
+                     3 framing
+   94:88   K         the descriptor's K field, as received
+   95      --        0
+   ======  ========  =====================================================
+
+A decoded result with PASS = 0 carries the rank-0 path's information bits.
+An error result carries zeros in INFO, PASS, RANK, DIST and ENGINE.
+
+3.3 Descriptor and framing errors
+---------------------------------
+
+The first beat's descriptor is checked before any LLR of the candidate is
+used. K outside 24 .. 80 gives ERROR = 1. Otherwise a reserved ECODE gives
+ERROR = 2. Otherwise ``llr_last`` is checked on every beat. On a beat before
+beat E/8 it ends the candidate with ERROR = 3 (early last). A missing
+``llr_last`` on beat E/8 gives ERROR = 3 (late last). Each case drops the
+candidate and returns exactly one error result with the descriptor's tag.
+After ERROR 1, 2 or a late last, the beats up to and including the next
+``llr_last`` are discarded, so a late ``llr_last`` never starts a second
+candidate with the same tag. The next beat after that ``llr_last`` is a
+first beat.
+
+4 De-rate-matching
+==================
+
+The top keeps 3K accumulators A[0 .. 3K-1], 10-bit two's complement,
+cleared at each first beat. Beat b carries LLRs e = 8b .. 8b+7 in lanes
+0 .. 7 (lane l in ``llr_data[6l+5:6l]``). LLR e is added into
+``A[e mod 3K]`` and the sum saturates to -512 .. 511.
+
+The 240 accumulators are held in eight banks by position mod 8. An
+eight-lane rotator aligns each beat to the banks. A beat whose positions
+cross 3K-1 is split over two cycles, with ``llr_ready`` low for one.
+
+After the last beat the candidate is sent to an engine as K soft words. Word
+j holds ``A[3j]`` in bits 9:0, ``A[3j+1]`` in bits 19:10 and ``A[3j+2]`` in
+bits 29:20, with bits 31:30 zero. The engine's first word is the engine
+descriptor.
+
+.. table:: Engine descriptor (first load word)
+
+   ========  ======  ===================================================
+   Bits      Field   Meaning
+   ========  ======  ===================================================
+   15:0      MASK    CRC mask
+   22:16     K       24 to 80
+   25:23     SHIFT   soft-value shift, 0 to 5
+   31:26     TAG     returned in the result
+   ========  ======  ===================================================
+
+SHIFT is the smallest s in 0 .. 5 with ``3K·2^s >= E`` (5 when none is).
+It is the base-2 logarithm of the repetition factor E/3K, rounded up.
+
+5 Engine algorithm
+==================
+
+This section is the bit-exact definition that the reference model and the
+RTL follow.
+
+5.1 Soft values and branch metrics
+----------------------------------
+
+For trellis step i and stream n the soft value is
+
+   y_{i,n} = sat15( A[n·K + q(i)] >>> SHIFT )
+
+where ``>>>`` is an arithmetic right shift (rounding towards minus infinity)
+and sat15 limits to -15 .. 15. The branch metric of a branch with code bits
+(o_0, o_1, o_2) is
+
+   bm = cost(o_0, y_{i,0}) + cost(o_1, y_{i,1}) + cost(o_2, y_{i,2})
+
+with ``cost(1, y) = max(y, 0)`` and ``cost(0, y) = max(-y, 0)``. A branch
+metric lies in 0 .. 45.
+
+5.2 Metric arithmetic
+---------------------
+
+Metrics are 10-bit unsigned and added modulo 1024. ``x <m y`` (x is better
+than y) holds when bit 9 of ``(x - y) mod 1024`` is 1. Section 7 shows that
+every pair compared lies within 405 of each other, so this is the true
+order.
+
+5.3 First pass
+--------------
+
+The first pass is a single-survivor Viterbi pass over two turns of the
+circular trellis. All 64 states start at metric 0. Turn 1 runs steps
+0 .. K-1, and turn 2 runs steps 0 .. K-1 again from turn 1's final metrics.
+
+At each step, for each state s' with predecessors a (x = 0) and a+1
+(x = 1):
+
+- ``ma = M[a] + bm(a -> s')`` and ``mb = M[a+1] + bm(a+1 -> s')``;
+- the decision is x = 1 when ``mb <m ma``, else x = 0 (ties keep x = 0);
+- the new metric is the chosen sum;
+- the margin is ``min(31, |ma - mb|)``, the difference taken as a signed
+  10-bit number.
+
+Decisions and margins of turn 2 are stored (``D1[i][s']`` and
+``U1[i][s']``). After the last step of turn 2 the best end state is the
+state with the lowest metric, the lowest state number among equals.
+
+5.4 Start state
+---------------
+
+A traceback through turn 2 starts at the best end state,
+``σ_K = best``. For i = K-1 down to 0:
+
+- ``μ_i = U1[i][σ_{i+1}]``, the margin of the decision into σ_{i+1};
+- ``σ_i = (σ_{i+1} AND 31)·2 + D1[i][σ_{i+1}]``.
+
+The decision at step i settles bit ``c_{i-6}``, so the six hard decisions
+that end in state σ_p (bits ``c_{p-6} .. c_{p-1}``) carry the margins
+``μ_p .. μ_{p+5}``. The reliability of the window that ends at step p is
+
+   r_p = min( μ_p, μ_{p+1}, ..., μ_{p+5} ),  indices mod K
+
+and the start step p* is the p in 0 .. K-1 with the largest r_p, the lowest
+p among equals. The start state is ``s_p = σ_{p*}``. The margin is saturated
+at 31 (5 bits) because larger values occur only where every window is
+already reliable.
+
+5.5 List pass
+-------------
+
+The list pass keeps, for every state, a list of up to four ranked entries
+(metric, valid). Before step p* the list of s_p is (0, valid) followed by
+three invalid entries, and every other state's list is empty. The pass runs
+the K steps p*, p*+1, ..., p*+K-1 (mod K).
+
+At each step, for each state s' with predecessors a (x = 0) and a+1
+(x = 1), the candidates are the valid entries r of each predecessor's list,
+with metric ``L[a+x][r] + bm(a+x -> s')`` and key (x, r). The new list of s'
+holds the four best candidates in the order
+
+   metric (by ``<m``), then x, then r
+
+and fewer where fewer candidates are valid. For each rank k the decision
+``D2[i][s'][k]`` is the key (x, r) of the candidate at rank k. Because each
+predecessor list is already in this order, a merge of two sorted lists of
+four gives the result: four parallel compares and two further levels of two
+compares, with the key breaking ties so that every sorting network gives the
+same list.
+
+5.6 Tracebacks and selection
+----------------------------
+
+After step p*+K-1 the list of s_p holds four valid entries (every state has
+four paths from s_p after eight steps, and K >= 24). For each rank
+k = 0 .. 3 a traceback starts at state s_p with rank k. For i = p*+K-1 down
+to p* (mod K):
+
+- (x, r) = ``D2[i][σ][rank]``;
+- ``c_i = σ >> 5``;
+- σ becomes ``(σ AND 31)·2 + x`` and rank becomes r.
+
+Each path's CRC is then checked as in Section 2.2. The result releases the
+lowest rank whose CRC matches, with PASS = 1, RANK = k and
+``DIST = (L[s_p][k] - L[s_p][0]) mod 1024``. When no rank matches, the result
+has PASS = 0, RANK = 0, DIST = 0 and rank 0's information bits.
+
+6 Engine schedule
+=================
+
+6.1 Phases
+----------
+
+P, the number of list ACS units (parameter ``LIST_ACS``), is 8 or 4. A
+trellis step takes 64/P cycles, in which P states are computed a cycle.
+
+.. table:: Phases of one candidate, P = 8, K = 80
+
+   =====  ==================  =========================================  ======
+   Phase  Unit                Work                                       Cycles
+   =====  ==================  =========================================  ======
+   1      ``eng_acs`` single  first pass, two turns, turn 2 stored       1280
+   2      ``eng_startsel``    traceback, window search, start state      K + 10
+   3      ``eng_acs`` list    list pass from s_p                         640
+   4      ``eng_traceback``,  four tracebacks, CRC, result; overlaps     2K + 20
+          ``eng_crc``         the next candidate's phase 1
+   =====  ==================  =========================================  ======
+
+A candidate holds the ACS array for 2K·64/P + (K + 10) + K·64/P cycles plus
+pipeline fill, about 2,030 at K = 80 and P = 8, which is within the bound
+of 3K·64/P + 300 = 2,220 cycles.
+
+6.2 Issue order and bank mapping
+--------------------------------
+
+A cycle of a step issues one slot of P/2 butterflies. At P = 8 the slots are
+issued in the order 0 to 7 of the table below in every step of both passes.
+At P = 4 slot g of the table is issued as two cycles, its first two
+butterflies and then its last two. A state is written to bank ``bank(s)`` at
+word ``word(s) + 8·buffer``. Step i reads buffer ``i mod 2`` and writes the
+other (in the first pass, turn 2 continues the parity of the step count).
+The ACS unit that computes state j of butterfly slot position b is unit 2b,
+and state j+32 is unit 2b+1.
+
+.. table:: Issue order at P = 8 (bank of each state in parentheses)
+
+   ==========  ============  ========================================================  ========================================================
+   Slot        Butterflies   States read (bank)                                        States written (bank)
+   ==========  ============  ========================================================  ========================================================
+   0           0 1 2 4       0(0) 1(1) 2(5) 3(2) 4(7) 5(3) 8(4) 9(6)                   0(0) 32(2) 1(1) 33(3) 2(5) 34(6) 4(7) 36(4)
+   1           3 5 8 9       6(3) 7(0) 10(4) 11(1) 16(5) 17(7) 18(2) 19(6)             3(2) 35(7) 5(3) 37(5) 8(4) 40(0) 9(6) 41(1)
+   2           6 10 16 17    12(0) 13(1) 20(4) 21(5) 32(2) 33(3) 34(6) 35(7)           6(3) 38(6) 10(4) 42(2) 16(5) 48(0) 17(7) 49(1)
+   3           7 11 18 19    14(0) 15(1) 22(2) 23(3) 36(4) 37(5) 38(6) 39(7)           7(0) 39(7) 11(1) 43(3) 18(2) 50(4) 19(6) 51(5)
+   4           12 13 20 21   24(4) 25(5) 26(6) 27(7) 40(0) 41(1) 42(2) 43(3)           12(0) 44(6) 13(1) 45(7) 20(4) 52(2) 21(5) 53(3)
+   5           14 15 22 23   28(0) 29(1) 30(2) 31(3) 44(6) 45(7) 46(4) 47(5)           14(0) 46(4) 15(1) 47(5) 22(2) 54(6) 23(3) 55(7)
+   6           24 25 26 27   48(0) 49(1) 50(4) 51(5) 52(2) 53(3) 54(6) 55(7)           24(4) 56(0) 25(5) 57(1) 26(6) 58(2) 27(7) 59(3)
+   7           28 29 30 31   56(0) 57(1) 58(2) 59(3) 60(4) 61(5) 62(6) 63(7)           28(0) 60(4) 29(1) 61(5) 30(2) 62(6) 31(3) 63(7)
+   ==========  ============  ========================================================  ========================================================
+
+``word(s)`` is the rank of s among the states of its bank in increasing
+order, 0 to 7:
+
+.. table:: States of each bank, in word order
+
+   ====  ==================================
+   Bank  States (word 0 to 7)
+   ====  ==================================
+   0     0 7 12 14 28 40 48 56
+   1     1 11 13 15 29 41 49 57
+   2     3 18 22 30 32 42 52 58
+   3     5 6 23 31 33 43 53 59
+   4     8 10 20 24 36 46 50 60
+   5     2 16 21 25 37 47 51 61
+   6     9 19 26 34 38 44 54 62
+   7     4 17 27 35 39 45 55 63
+   ====  ==================================
+
+In every slot the eight states read lie in eight different banks, and so do
+the eight states written.
+
+6.3 The recursion and the six-cycle rule
+----------------------------------------
+
+The loop from a bank read to the write-back that a later step reads has five
+stages: bank read and shuffle; branch-metric add and first compare level;
+second and third compare levels; select and decision; reverse shuffle and
+bank write. A slot issued at edge n is written at edge n+5, and a 1R1W bank
+read at the edge of its write returns the old word. A state may therefore be
+issued again no earlier than six cycles after the slot that writes it. The
+order above meets this with 64/P = 8 cycles a step: a butterfly in slot g
+reads states written in slots g+2 or earlier of the previous step. No order
+meets it with seven cycles (slots g+1 or earlier), so the loop cannot take
+a sixth stage. At P = 4 the margin is ten cycles. An RTL assertion fires on
+any read issued less than six cycles after the write it depends on.
+
+The first step of each pass takes its input lists from the initial values of
+Sections 5.3 and 5.5, not from the banks, so no state is read from a bank
+before the candidate has written it.
+
+6.4 Survivor memory
+-------------------
+
+The three 256x128 macros form one array of 256 rows of 384 bits, written a
+whole row at a time.
+
+.. table:: Survivor row map
+
+   =========  ==============  ==============================================
+   Rows       Holds           Layout
+   =========  ==============  ==============================================
+   0-159      list decisions  step i in rows 2i (slots 0-3) and 2i+1 (slots
+                              4-7); state of slot g, unit u at bits
+                              12·(8·(g mod 4) + u) + 11 .. 12·(8·(g mod 4)
+                              + u); rank k in bits 3k+2 .. 3k as (x, r)
+   160-239    first-pass      step i in row 160+i; state of slot g, unit u
+              decisions       at bits 6·(8g + u) + 5 .. 6·(8g + u), as
+                              (margin in bits 5:1, x in bit 0)
+   =========  ==============  ==============================================
+
+The list region holds one candidate and the first-pass region the next, so
+the first pass of candidate n+1 runs while candidate n is traced back. At
+P = 4 a slot's two halves fill the same row positions. A first-pass row
+write takes the port ahead of a traceback read, which waits a cycle.
+
+6.5 Two slots
+-------------
+
+An engine holds at most two candidates, one in each half of the soft buffer
+(words 0-127 and 128-255). A half is taken when a load starts and freed when
+that candidate's result has been accepted on ``res``. Results leave an
+engine in load order.
+
+7 Metric range
+==============
+
+Soft values are limited to 15, so a branch metric is at most 3·15 = 45. Every
+state is reached from the best state of eight steps earlier by four paths,
+so every valid list entry lies within 8·45 = 360 = 24·15 of the best metric
+of its step. A compared sum adds one branch metric, so every pair compared
+lies within 360 + 45 = 405 < 512, and the modulo-1024 comparison is exact.
+Without the shift and saturation of Section 5.1 a strong aggregation-level-8
+candidate reaches soft values of 60 and metric spreads of 620, which wrap.
+Wider metrics are not possible: four 11-bit metrics and four valid bits
+exceed the 46-bit bank word. The same bound keeps DIST exact. An RTL
+assertion checks that no two compared valid metrics differ by more than 405.

@@ -1,0 +1,22 @@
+// ============================================================================
+// lvd_sync.sv: multi-stage synchronizer for one level signal
+// ============================================================================
+
+module lvd_sync #(
+    parameter int STAGES = 2
+) (
+    input  logic clk,
+    input  logic async_in,
+    output logic sync_out
+);
+
+    // No reset: the stages settle while the clock runs during reset.
+    logic [STAGES-1:0] stage;
+
+    always_ff @(posedge clk) begin
+        stage <= {stage[STAGES-2:0], async_in};
+    end
+
+    assign sync_out = stage[STAGES-1];
+
+endmodule
