@@ -440,3 +440,146 @@ candidate reaches soft values of 60 and metric spreads of 620, which wrap.
 Wider metrics are not possible: four 11-bit metrics and four valid bits
 exceed the 46-bit bank word. The same bound keeps DIST exact. An RTL
 assertion checks that no two compared valid metrics differ by more than 405.
+
+8 Top level
+===========
+
+8.1 Dispatch
+------------
+
+Each engine holds up to two candidates, so the top sees sixteen slots. The
+top counts the candidates that each engine holds, from the first load word
+to the acceptance of its result. A complete candidate goes to the engine
+that holds the fewest, the lowest-numbered among equals, among the engines
+that ENGINE_MASK enables and that have no BIST requested or running. Idle
+engines are therefore loaded first, at one word a cycle. A load into an
+engine that is decoding shares the soft buffer's single port with the three
+reads of each trellis step and takes up to 1.6 times as long.
+
+The accumulators are single-buffered. A candidate holds them for its E/8
+beats plus its transfer of K + 1 words. At K = 80 and aggregation level 8
+that is about 153 cycles against about 254 cycles per candidate that eight
+engines consume. Short candidates at level 8 (K = 24: 72 + 25 cycles against
+79) and PBCH candidates (240 + 41 cycles) are limited by the top. Their
+bound of 3K·64/P + 300 cycles is still met, because idle engines are loaded
+first (about 790 cycles against 876 at K = 24).
+
+8.2 Result merge
+----------------
+
+The results of the eight engines merge in a registered tree, a two-to-one
+merge per engine column and then a chain along the spine to the east edge.
+The last stage is a round-robin arbiter with a ninth input for the top's
+error results. The merge writes the engine number into each engine result.
+Results leave in completion order.
+
+9 Clocks, resets and crossings
+==============================
+
+``core_clk`` (1.111 ns), ``pclk`` (5 ns) and ``tck`` (40 ns) are
+asynchronous. Every ``core_clk`` and ``pclk`` flop is a scan flop with a
+synchronous reset from a two-flop synchronizer, because the kit has no scan
+flop with an asynchronous reset. The TAP's own flops take ``trst_n``
+asynchronously and are not scanned, so that test access is never lost.
+
+Settings cross from ``pclk`` to ``core_clk``, and status and counters back,
+through a continuous handshake. The sending side loads a shadow register and
+flips a toggle whenever the synchronized acknowledge equals its toggle. The
+receiving side captures the shadow when the synchronized toggle differs from
+its acknowledge, then flips the acknowledge. The shadow is stable whenever it
+is captured, and the loop restarts by itself after a reset of either side.
+
+The BIST start crosses from ``tck`` as a toggle. The core-side detector
+follows the synchronized toggle while the core is in reset or while the
+synchronized Test-Logic-Reset level is high, so neither a core reset nor a
+TAP reset is taken as a start. The toggle passes one synchronizer stage more
+than the Test-Logic-Reset level, so that the level is never seen later than a
+toggle change that a TAP reset causes. The core streams its BIST status,
+tagged with its copy of the toggle, back to ``tck``. After a core reset that
+status reads done with abort. The TAP takes a status only while a run is
+pending and only when its tag equals the TAP's own toggle.
+
+The reset behaviour of each domain alone is given in the interface
+specification, Section 1.
+
+10 Scan and clock gating
+========================
+
+Each engine has four scan chains and the top three (two in ``core_clk``,
+one in ``pclk``). The engines' chains go straight to top pins, so the top has
+35 chains. Scan flops are inserted after the floorplan and stitched by
+location after the first global placement. No chain crosses a clock domain or
+ends on a synchronizer's first stage. In functional mode ``scan_en`` is held
+at 0. Clock gates are kit integrated clock gates behind ``lvd_clock_gate``,
+with the test enable on ``scan_en``.
+
+11 Memories
+===========
+
+Every macro is a kit macro behind a wrapper that also holds its BIST
+multiplexers. The kit's fakeram and fakeregfile macros have a typical timing
+view only, so figures that rest on them are estimates.
+
+.. table:: Memories of one engine
+
+   ==============  ==================  =====  ===============================
+   Memory          Macro               Count  Organization
+   ==============  ==================  =====  ===============================
+   soft buffer     fakeram7_256x32     1      two halves of 128 words
+   metric banks    fakeregfile_32x46   8      1R1W, two buffers of 8 states
+   survivors       fakeram_256x128     3      one 256 x 384 array
+   ==============  ==================  =====  ===============================
+
+12 Reference model
+==================
+
+``model/lvd_model.c`` is the bit-exact model of Sections 2 to 7, with the
+top's descriptor and framing checks. It writes the test vectors in
+``tests/cases`` and checks on every decode that no compared pair of metrics
+differs by more than 405. Its self-test compares the interleaver positions
+q(i) with a direct interleaver that writes and removes the dummy bits, and
+decodes clean candidates of every K and ECODE. In the committed vectors the
+largest spread seen is 240.
+
+Clean candidates at aggregation level 1 with K = 70 and 71 (code rates of
+0.97 and 0.99) fail often in both the model and the floating-point decoder,
+because the first pass then places the start state wrongly. Clean candidates
+at level 1 decode up to K = 69, and every K decodes at level 2 and above.
+
+12.1 Loss against floating point
+--------------------------------
+
+The fixed-point decoder was compared with a floating-point decoder that runs
+the same algorithm on the unquantized channel values, with no shift,
+saturation or modular arithmetic and with unsaturated margins. Both decoders
+see the same BPSK symbols over an AWGN channel. The model's LLRs are the
+symbols scaled to 8 for a noiseless bit, rounded and saturated to 6 bits. Eb
+is the energy per payload bit, CRC included. A candidate counts as an error
+unless its CRC passes with the sent information bits, so a false pass is an
+error. The loss is the model's Eb/N0 less the Eb/N0 at which the
+floating-point curve reaches the same block error rate, interpolated on a
+logarithmic scale.
+
+The table below gives the block error rates of 4,000 candidates a point, as
+``make -f model/model.mk model-loss`` produces them.
+
+.. table:: Block error rate against floating point
+
+   ====  ====  ==========  ==============  ===========  =========
+   K     E     Eb/N0 (dB)  BLER, floating  BLER, model  Loss (dB)
+   ====  ====  ==========  ==============  ===========  =========
+   40    144   0.0         0.2585          0.2497       -0.02
+   40    144   1.0         0.0592          0.0542       -0.04
+   40    144   2.0         0.0083          0.0065       -0.11
+   40    144   3.0         0.0010          0.0005       --
+   80    576   0.0         0.3227          0.3498       --
+   80    576   0.5         0.1610          0.1832       0.09
+   80    576   1.0         0.0643          0.0700       0.05
+   80    576   1.5         0.0170          0.0195       0.05
+   ====  ====  ==========  ==============  ===========  =========
+
+The model loses about 0.05 to 0.1 dB at K = 80 and aggregation level 8. At
+K = 40 and level 2 it decodes slightly better than the floating-point
+decoder, because its margins saturate at 31 and equal windows then go to the
+lowest step, which suits this rate better than the single largest margin.
+Rates below 0.005 rest on fewer than 20 errors and show only the trend.
