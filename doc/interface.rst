@@ -36,8 +36,10 @@ its abort flag set (Section 6.3). The APB registers and the TAP keep their
 state. The core-side copy of CTRL returns to the register's value within
 four ``pclk`` and four ``core_clk`` cycles after release, and the core
 accepts no candidate before that. The counters of Section 5 are core
-registers and clear. ``llr_ready`` is low during the reset and for at least
-two cycles after it. ``res_valid`` is low during the reset.
+registers and clear. The reset acts through a two-flop synchronizer, so it
+takes effect at the third rising edge after ``rst_n`` falls. From then on
+``llr_ready`` and ``res_valid`` are low, and ``llr_ready`` stays low for at
+least two cycles after the synchronized reset ends.
 
 A candidate cut by a core reset gives no result. The first beat accepted
 after the reset is always taken as a first beat, with its descriptor. The
@@ -49,8 +51,9 @@ candidate and start its next transfer with a first beat.
 
 An APB reset returns CTRL to its default, which the core takes up within
 four ``pclk`` and four ``core_clk`` cycles after release. Candidates in
-flight complete. ``pready`` is low during the reset and for two ``pclk``
-cycles after it.
+flight complete. ``pready`` is low from the third rising edge of ``pclk``
+after ``presetn`` falls until two cycles after the synchronized reset
+ends.
 
 1.3 TAP reset alone
 -------------------
@@ -123,7 +126,7 @@ leave in completion order, not arrival order, and the tag identifies them.
    A load into an engine that is decoding        the load shares the soft buffer's single port and
                                                  may take up to 1.6 times as many cycles
    APB read of a counter while it counts         the value read is one the counter held within the
-                                                 last eight ``core_clk`` and four ``pclk`` cycles
+                                                 last eight ``pclk`` and four ``core_clk`` cycles
    ============================================  ===================================================
 
 3 Engine ports
@@ -150,7 +153,8 @@ the engine.
    ``bist_mode``      in    1      data background: 0 solid, 1 checkerboard
    ``bist_abort``     in    1      ends a pending or running BIST while high
    ``bist_busy``      out   1      a BIST request is pending or running
-   ``bist_done``      out   1      one cycle at the end of a run, aborted or not
+   ``bist_done``      out   1      one cycle when a pending or running BIST ends,
+                                   aborted or not
    ``bist_fail``      out   12     sticky fail flag of each macro, held to next start
    ``res_list_acs``   out   4      LIST_ACS, the number of list ACS units (constant)
    ``scan_en``        in    1      scan shift enable
@@ -158,8 +162,10 @@ the engine.
    ``scan_out``       out   4      scan chain outputs
    =================  ====  =====  =================================================
 
-``ld_ready`` is high while a soft-buffer half is free or a load is in
-progress, the engine is out of reset and no BIST is pending or running. The
+``ld_ready`` is high while the engine is out of reset and either a load is
+in progress or a soft-buffer half is free and no BIST is pending or running.
+A BIST request therefore blocks new descriptors only, and a load in progress
+completes. The
 first word after reset or after a word with ``ld_last`` is a descriptor. A
 load of K soft words must end with ``ld_last`` on word K; the top never
 sends another length.
@@ -194,8 +200,9 @@ nothing. ``pstrb`` selects the bytes written. ``pprot`` is ignored.
    0x008   STATUS      RO    --            bits 7:0 engine holds a candidate;
                                            bits 15:8 engine in BIST; bit 16 core in
                                            reset
-   0x00C   CANDIDATES  RO    0             bits 15:0 candidates accepted; bits
-                                           31:16 error results issued
+   0x00C   CANDIDATES  RO    0             bits 15:0 first beats accepted, error
+                                           cases included; bits 31:16 error
+                                           results issued
    0x010   OUTCOMES    RO    0             bits 15:0 results with PASS = 1; bits
                                            31:16 decoded results with PASS = 0
    ======  ==========  ====  ============  =========================================
