@@ -1,0 +1,141 @@
+# ============================================================================
+# tools.mk: recipes for gatesyn, laypnr, poppy and eqcheck
+# ============================================================================
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+# Kit cells and macros are declared by their models, which are not judged.
+LINT_MODELS := tb/models/icg_model.sv $(MACRO_MODELS)
+
+# $(call lint,DESIGN,OUT)
+define lint
+	@mkdir -p $(dir $(2))
+	$(GATESYN) lint --rules chip $(addprefix --ours ,$(LINT_MODELS)) \
+	    --top $$($(PYTHON) scripts/design_query.py $(1) top) \
+	    $$($(PYTHON) scripts/design_query.py $(1) files) > $(2).rules.log 2>&1
+	$(POPPY) sim --lint-only --top $$($(PYTHON) scripts/design_query.py $(1) top) \
+	    $(LINT_MODELS) $$($(PYTHON) scripts/design_query.py $(1) files) > $(2).sim.log 2>&1
+	touch $(2).passed
+endef
+
+$(LINT_DIR)/lvd_engine.passed: $(STAMPS)/lint-engine.sha
+	$(call lint,$(ENGINE_DESIGN),$(LINT_DIR)/lvd_engine)
+
+$(LINT_DIR)/barisal_lvd.passed: $(STAMPS)/lint-top.sha
+	$(call lint,$(TOP_DESIGN),$(LINT_DIR)/barisal_lvd)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Each run of the design description is simulated in four states from the
+# project root, as sign-off runs it, with the first clock's period last.
+# $(call simulate,DESIGN,OUT)
+define simulate
+	@rm -rf $(2) && mkdir -p $(2)
+	$(PYTHON) scripts/design_query.py $(1) files > $(2)/files.f
+	printf '%s\n' $(MACRO_MODELS) >> $(2)/files.f
+	$(PYTHON) scripts/design_query.py $(1) bench-files >> $(2)/files.f
+	top=$$($(PYTHON) scripts/design_query.py $(1) bench-top); \
+	period=$$($(PYTHON) scripts/design_query.py $(1) period); \
+	failed=0; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-'); \
+	    status=0; \
+	    $(POPPY) sim -f $(2)/files.f --top $$top --seed 1 $$plusargs +period_ns=$$period \
+	        > $(2)/$$name.log 2>&1 || status=$$?; \
+	    tools/bench_verdict.sh $(2)/$$name.log $$status || failed=1; \
+	done < <($(PYTHON) scripts/design_query.py $(1) plusargs); \
+	test $$failed = 0
+	touch $(2)/passed
+endef
+
+$(ENGINE_DIR)/sim/passed: $(STAMPS)/sim-engine.sha
+	$(call simulate,$(ENGINE_DESIGN),$(ENGINE_DIR)/sim)
+
+$(TOP_DIR)/sim/passed: $(STAMPS)/sim-top.sha
+	$(call simulate,$(TOP_DESIGN),$(TOP_DIR)/sim)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,DESIGN,SDC,OUT,PARAMS,BLACKBOX,BLOCK_LIBS)
+define synthesize
+	@rm -rf $(3) && mkdir -p $(3)
+	$(PYTHON) scripts/design_query.py $(1) files > $(3)/files.f
+	SYNTH_TOP=$$($(PYTHON) scripts/design_query.py $(1) top) \
+	SYNTH_FILES=$(3)/files.f SYNTH_SDC=$(2) SYNTH_OUT=$(3) \
+	SYNTH_PARAMS="$(4)" SYNTH_BLACKBOX="$(5)" SYNTH_BLOCK_LIBS="$(6)" SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) tools/synth.tcl > $(3)/synth.log 2>&1
+	$(PYTHON) scripts/cell_mix.py $(3)/$$($(PYTHON) scripts/design_query.py $(1) top).v \
+	    | tee $(3)/cell_mix.txt
+endef
+
+$(ENGINE_NETLIST): $(STAMPS)/synth-engine.sha
+	$(call synthesize,$(ENGINE_DESIGN),$(ENGINE_FUNC_SDC),$(ENGINE_DIR)/synth,$(ENGINE_PARAMS),,)
+
+# The engine stays a box, timed by its own Liberty once the block has one
+$(TOP_NETLIST): $(STAMPS)/synth-top.sha
+	$(call synthesize,$(TOP_DESIGN),$(TOP_FUNC_SDC),$(TOP_DIR)/synth,,lvd_engine,$(ENGINE_LIBS))
+
+# LIST_ACS sizing probe, outside the stage flow
+$(FLOW_DIR)/sizing/p%/lvd_engine.v: $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl
+	$(call synthesize,$(ENGINE_DESIGN),$(ENGINE_FUNC_SDC),$(FLOW_DIR)/sizing/p$*,LIST_ACS=$*,,)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The stage scripts run from the project root and find their inputs in the
+# environment.
+ENGINE_LAYOUT_ENV := ENGINE_NETLIST=$(ENGINE_NETLIST) ENGINE_SDC=$(ENGINE_FUNC_SDC) ENGINE_OUT=$(ENGINE_DIR)
+
+$(ENGINE_DIR)/outline.txt: $(STAMPS)/outline-engine.sha
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(ENGINE_LAYOUT_ENV) $(LAYPNR) -exit flow/engine/outline.tcl > $(ENGINE_DIR)/logs/outline.log 2>&1
+
+$(ENGINE_DIR)/2_floorplan.odb: $(STAMPS)/floorplan-engine.sha
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(ENGINE_LAYOUT_ENV) $(LAYPNR) -exit flow/engine/floorplan.tcl > $(ENGINE_DIR)/logs/2_floorplan.log 2>&1
+
+$(ENGINE_DIR)/3_place.def: $(STAMPS)/place-engine.sha
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(ENGINE_LAYOUT_ENV) $(LAYPNR) -exit flow/engine/place.tcl > $(ENGINE_DIR)/logs/3_place.log 2>&1
+
+$(ENGINE_DIR)/reports/3_place_summary.txt: $(STAMPS)/report-engine.sha
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(ENGINE_LAYOUT_ENV) ENGINE_STAGE=3_place $(LAYPNR) -exit flow/engine/report.tcl \
+	    > $(ENGINE_DIR)/logs/3_place_report.log 2>&1
+
+$(ENGINE_DIR)/lvd_engine.lef: $(STAMPS)/abstract-engine.sha
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(ENGINE_LAYOUT_ENV) ENGINE_STAGE=3_place $(LAYPNR) -exit flow/engine/abstract.tcl \
+	    > $(ENGINE_DIR)/logs/abstract.log 2>&1
+
+# The top floorplan reads no Liberty yet, so it takes no constraints.
+TOP_LAYOUT_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_OUT=$(TOP_DIR) ENGINE_LEF=$(ENGINE_DIR)/lvd_engine.lef
+
+$(TOP_DIR)/2_floorplan.odb: $(STAMPS)/floorplan-top.sha
+	@mkdir -p $(TOP_DIR)/logs
+	$(TOP_LAYOUT_ENV) $(LAYPNR) -exit flow/top/floorplan.tcl > $(TOP_DIR)/logs/2_floorplan.log 2>&1
+
+# The placed engine is read again under --no-guess, which stops at an SDC
+# name that matches nothing, and the run record then judges placement,
+# supplies, clocks and unconstrained endpoints.
+$(ENGINE_DIR)/checks/placed.passed: $(STAMPS)/check-placed-engine.sha
+	@mkdir -p $(ENGINE_DIR)/checks
+	$(ENGINE_LAYOUT_ENV) $(LAYPNR) --no-guess --run-record $(ENGINE_DIR)/checks/placed.json \
+	    -exit tools/check_placed.tcl > $(ENGINE_DIR)/checks/placed.log 2>&1
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+$(ENGINE_DIR)/eqcheck/passed: $(STAMPS)/eqcheck-engine.sha
+	tools/eqcheck.sh $(ENGINE_DIR)/eqcheck $(ENGINE_DESIGN) $(ENGINE_DIR)/3_place.v $(ENGINE_DIR)/synth/stages \
+	    > $(ENGINE_DIR)/eqcheck.log 2>&1
+	touch $@
