@@ -162,10 +162,11 @@ the engine.
    ``scan_out``       out   4      scan chain outputs
    =================  ====  =====  =================================================
 
-``ld_ready`` is high while the engine is out of reset and either a load is
-in progress or a soft-buffer half is free and no BIST is pending or running.
-A BIST request therefore blocks new descriptors only, and a load in progress
-completes. The
+Loads follow the valid/ready rule. ``ld_ready`` is low during reset, and
+ahead of a descriptor while no soft-buffer half is free or a BIST is pending
+or running. A BIST request therefore blocks new descriptors only, and a load
+in progress completes. ``ld_ready`` may also fall for single cycles while the
+decoder's reads take the soft buffer's single port. The
 first word after reset or after a word with ``ld_last`` is a descriptor. A
 load of K soft words must end with ``ld_last`` on word K; the top never
 sends another length.

@@ -334,8 +334,15 @@ A cycle of a step issues one slot of P/2 butterflies. At P = 8 the slots are
 issued in the order 0 to 7 of the table below in every step of both passes.
 At P = 4 slot g of the table is issued as two cycles, its first two
 butterflies and then its last two. A state is written to bank ``bank(s)`` at
-word ``word(s) + 8·buffer``. Step i reads buffer ``i mod 2`` and writes the
-other (in the first pass, turn 2 continues the parity of the step count).
+word ``word(s) + 8·buffer``. The n-th step of a pass (n = 0, 1, ...) reads
+buffer ``n mod 2`` and writes the other. In the first pass n counts on across
+both turns, and the list pass starts again at n = 0. The parity follows n and
+not the trellis step i, because with an odd K the wrap from step K-1 to
+step 0 would otherwise read the buffer just written one step earlier.
+
+A bank word holds the metric of rank k in bits 10k+9 .. 10k and its valid
+bit in bit 40+k (k = 0 .. 3), with bits 45:44 zero. An invalid entry is
+written with metric 0. In the first pass only rank 0 is used.
 The ACS unit that computes state j of butterfly slot position b is unit 2b,
 and state j+32 is unit 2b+1.
 

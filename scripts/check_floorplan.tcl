@@ -1,0 +1,526 @@
+# ==============================================================================
+# check_floorplan.tcl: engine floorplan, pin, layer and scan checks
+# ==============================================================================
+
+source flow/top/settings.tcl
+set level         [setting_from_env CHECK_LEVEL engine]
+set floorplan_def [setting_from_env CHECK_FLOORPLAN_DEF $out_dir/2_floorplan.def]
+set placed_def    [setting_from_env CHECK_PLACED_DEF $out_dir/3_place.def]
+set top_def       [setting_from_env CHECK_TOP_DEF $top_out/2_floorplan.def]
+
+set failures 0
+proc verdict {name passed detail} {
+    global failures
+    if {$passed} {
+        puts [format "PASS  %-22s %s" $name $detail]
+    } else {
+        puts [format "FAIL  %-22s %s" $name $detail]
+        incr failures
+    }
+}
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+proc layer_number {name} {
+    return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+    return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+
+proc finish {} {
+    global failures
+    puts "check_floorplan: $failures failed"
+    exit [expr {$failures > 0}]
+}
+
+# ==============================================================================
+# Top floorplan
+# ==============================================================================
+if {$level eq "top"} {
+    read_lef $engine_lef
+    read_def $top_def
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+
+    # Outline and engine rows
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    verdict top_outline [expr {abs($ratio - 2.0) <= 0.02}] \
+        [format "%.3f x %.3f um, %.3f to 1" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $ratio]
+
+    set engines {}
+    set bad_orient {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $engine_master} {
+            continue
+        }
+        lappend engines $inst
+        regexp {(\d+)$} [$inst getName] -> index
+        set expected [expr {$index < 4 ? "R0" : "MX"}]
+        if {[$inst getOrient] ne $expected || ![$inst isFixed]} {
+            lappend bad_orient "[$inst getName] [$inst getOrient]"
+        }
+    }
+    verdict top_engines [expr {[llength $engines] == 8 && $bad_orient eq {}}] \
+        "[llength $engines] engines, [llength $bad_orient] not R0 above and MX below [lrange $bad_orient 0 2]"
+
+    # Plain channels: neighbours in a row are at most the channel apart
+    set widest 0
+    foreach row {upper lower} {
+        set boxes {}
+        foreach inst $engines {
+            set box [$inst getBBox]
+            if {($row eq "upper") == ([$box yMin] > [$die yMax] / 2)} {
+                lappend boxes [list [$box xMin] [$box xMax]]
+            }
+        }
+        set boxes [lsort -integer -index 0 $boxes]
+        foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+            set gap [expr {([lindex $right 0] - [lindex $left 1]) / double($dbu)}]
+            if {$gap < $keepout_size_um} {
+                set widest [expr {max($widest, $gap)}]
+            }
+        }
+    }
+    verdict top_channels [expr {$widest > 0 && $widest <= $channel_um}] \
+        [format "widest plain channel %.3f um, limit %.1f" $widest $channel_um]
+
+    # Keep-out: a hard blockage of its size, obstructions on every layer,
+    # no cell and no core bump pad inside
+    set keepout {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0
+            && abs([$box getDX] / double($dbu) - $keepout_size_um) < 0.1
+            && abs([$box getDY] / double($dbu) - $keepout_size_um) < 0.1} {
+            set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$keepout eq {}} {
+        verdict keepout_blockage 0 "no hard $keepout_size_um um placement blockage"
+        finish
+    }
+    verdict keepout_blockage 1 "at [join [lmap value $keepout {format %.3f [expr {$value / double($dbu)}]}] { }] um"
+
+    set covered {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] <= [lindex $keepout 0] && [$box yMin] <= [lindex $keepout 1]
+            && [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} {
+            lappend covered [[$box getTechLayer] getName]
+        }
+    }
+    set missing [lmap layer $keepout_layers {expr {$layer in $covered ? [continue] : $layer}}]
+    verdict keepout_routing [expr {$missing eq {}}] "layers without an obstruction: [join $missing { }]"
+
+    set inside {}
+    foreach inst [$block getInsts] {
+        if {[overlaps [$inst getBBox] {*}$keepout]} {
+            lappend inside [$inst getName]
+        }
+    }
+    verdict keepout_cells [expr {$inside eq {}}] "[llength $inside] instances inside [lrange $inside 0 2]"
+
+    set bump_file [open $top_out/bumps.csv]
+    gets $bump_file
+    set bumps 0
+    set pads_inside {}
+    set half [expr {$bump_pad_um / 2.0 * $dbu}]
+    while {[gets $bump_file line] >= 0} {
+        lassign [split $line ,] column row net layer x y
+        incr bumps
+        set x [expr {$x * $dbu}]
+        set y [expr {$y * $dbu}]
+        lassign $keepout x0 y0 x1 y1
+        if {$x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1} {
+            lappend pads_inside "$column,$row"
+        }
+        if {$net ne [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]} {
+            lappend pads_inside "$column,$row wrong net"
+        }
+    }
+    close $bump_file
+    verdict keepout_bumps [expr {$bumps > 0 && $pads_inside eq {}}] \
+        "$bumps bumps, [llength $pads_inside] faults [lrange $pads_inside 0 3]"
+
+    # Pins by edge
+    set wrong_edge {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        set edge [expr {[string match "res_*" $name] ? [$die xMax] : [$die xMin]}]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box xMin] != $edge && [$box xMax] != $edge} {
+                    lappend wrong_edge $name
+                }
+            }
+        }
+    }
+    verdict top_pin_edges [expr {$wrong_edge eq {}}] \
+        "[llength $wrong_edge] pins off their edge (results east, all others west) [lrange $wrong_edge 0 3]"
+    finish
+}
+
+# ==============================================================================
+# Flow settings
+# ==============================================================================
+set signal_top [lindex [split $signal_layers -] end]
+verdict settings_layers \
+    [expr {$signal_top eq "M5" && $signal_top_layer eq "M5" && $supply_top_layer eq "M6"}] \
+    "signals $signal_layers, supply to $supply_top_layer"
+verdict settings_target \
+    [expr {$target_util_pct == 53.0 && $scan_chain_count == 4}] \
+    "utilization $target_util_pct%, $scan_chain_count scan chains"
+
+# ==============================================================================
+# Starting utilization, from the floorplan
+# ==============================================================================
+read_def $floorplan_def
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set used  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set util [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+verdict utilization [expr {abs($util - $target_util_pct) <= $util_tolerance_pct}] \
+    [format "%.2f%% of the core, target %.1f +- %.1f" $util $target_util_pct $util_tolerance_pct]
+set die [$block getDieArea]
+set aspect [expr {double([$die dy]) / [$die dx]}]
+verdict near_square [expr {abs($aspect - 1.0) <= 0.05}] \
+    [format "%.3f x %.3f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+odb::dbChip_destroy [[ord::get_db] getChip]
+
+# ==============================================================================
+# Placed design
+# ==============================================================================
+read_def $placed_def
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set off_edge {}
+set bad_layer {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr signal_pins
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMin] != [$die yMin]} {
+                lappend off_edge [$bterm getName]
+            }
+            if {[[$box getTechLayer] getName] ni {M4 M5}} {
+                lappend bad_layer [$bterm getName]
+            }
+        }
+    }
+}
+verdict pins_south_edge [expr {$off_edge eq {}}] \
+    "$signal_pins signal pins, [llength $off_edge] off the south edge [lrange $off_edge 0 4]"
+verdict pin_layers [expr {$bad_layer eq {}}] \
+    "[llength $bad_layer] pins off M4 and M5 [lrange $bad_layer 0 4]"
+
+set clock_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+set clock_offset [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / $dbu}]
+verdict clock_pin_middle [expr {$clock_offset <= 1.0}] [format "%.3f um from the middle" $clock_offset]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+set macro_count 0
+set bad_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr macro_count
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY}
+        || [$box xMin] < [$die xMin] || [$box xMax] > [$die xMax]
+        || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]
+        || ![$inst isFixed]} {
+        lappend bad_macros "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
+    }
+}
+verdict macros [expr {$macro_count == 12 && $bad_macros eq {}}] \
+    "$macro_count macros, [llength $bad_macros] not R0 or MY, fixed and inside [lrange $bad_macros 0 2]"
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+# Every supply pin on its net, and M4 to M5 vias on both nets over each macro
+set unsupplied {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend unsupplied "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict supply_pins [expr {$unsupplied eq {}}] \
+    "[llength $unsupplied] supply pins off their net [lrange $unsupplied 0 2]"
+
+set macro_vias [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"
+                || [[[$sbox getBlockVia] getBottomLayer] getName] ne "M4"} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock]} {
+                    set box [$inst getBBox]
+                    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                        dict incr macro_vias "[$inst getName] [$net getName]"
+                    }
+                }
+            }
+        }
+    }
+}
+set unfed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach net {VDD VSS} {
+            if {![dict exists $macro_vias "[$inst getName] $net"]} {
+                lappend unfed "[$inst getName] $net"
+            }
+        }
+    }
+}
+verdict macro_supplies [expr {$unfed eq {} && [dict size $macro_vias] > 0}] \
+    "[dict size $macro_vias] macro supplies fed from M5, [llength $unfed] without a via [lrange $unfed 0 1]"
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+# Every site of every row within the kit's reach of a tap in the same row
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        lassign [$inst getLocation] x y
+        dict lappend taps_by_row $y $x
+    }
+}
+set reach [expr {round($tap_reach_um * $dbu)}]
+set untapped {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set xs  {}
+    if {[dict exists $taps_by_row [$box yMin]]} {
+        foreach x [lsort -integer [dict get $taps_by_row [$box yMin]]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                lappend xs $x
+            }
+        }
+    }
+    if {$xs eq {}} {
+        lappend untapped [$row getName]
+        continue
+    }
+    set worst [expr {max([lindex $xs 0] - [$box xMin], [$box xMax] - [lindex $xs end])}]
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set worst [expr {max($worst, ($right - $left) / 2)}]
+    }
+    if {$worst > $reach} {
+        lappend untapped [$row getName]
+    }
+}
+verdict taps [expr {$untapped eq {}}] \
+    "[llength [$block getRows]] rows, [llength $untapped] with a site beyond $tap_reach_um um of a tap [lrange $untapped 0 3]"
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+set signal_above {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[layer_number [[$shape getTechLayer] getName]] > [layer_number M5]} {
+                lappend signal_above [$net getName]
+                break
+            }
+        }
+    }
+}
+set supply_above {}
+set supply_top 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set layer [$sbox getTechLayer]
+            if {$layer eq "NULL"} {
+                continue
+            }
+            set level [$layer getRoutingLevel]
+            set supply_top [expr {max($supply_top, $level)}]
+            if {$level > [layer_number M6]} {
+                lappend supply_above [$net getName]
+            }
+        }
+    }
+}
+verdict signal_layers [expr {$signal_above eq {}}] "[llength $signal_above] signal nets above M5"
+verdict supply_layers [expr {$supply_above eq {} && $supply_top == [layer_number M6]}] \
+    "supply grid tops out at routing level $supply_top"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# The next flop of a chain may sit behind buffers, inverters or delay cells
+# that repair added: cells with one input and one output are passed through.
+proc pass_through {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+        return NULL
+    }
+    set inputs  0
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        switch [$mterm getIoType] {
+            INPUT  {incr inputs}
+            OUTPUT {lappend outputs [$mterm getName]}
+        }
+    }
+    if {$inputs != 1 || [llength $outputs] != 1} {
+        return NULL
+    }
+    return [[$inst findITerm [lindex $outputs 0]] getNet]
+}
+
+proc sink_flop {net} {
+    set nets [list $net]
+    while {$nets ne {}} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            set next [pass_through $inst]
+            if {$next ne "NULL"} {
+                lappend nets $next
+            }
+        }
+    }
+    return NULL
+}
+
+proc reaches_port {net port} {
+    set nets [list $net]
+    while {$nets ne {}} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[$port getNet] eq $net} {
+            return 1
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [set next [pass_through $inst]] ne "NULL"} {
+                lappend nets $next
+            }
+        }
+    }
+    return 0
+}
+
+set chain_lengths {}
+set chain_faults {}
+set seen [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set in_port  [$block findBTerm "${scan_in_port}\[$chain\]"]
+    set out_port [$block findBTerm "${scan_out_port}\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+        lappend chain_faults "chain $chain has no ports"
+        lappend chain_lengths 0
+        continue
+    }
+    set net    [$in_port getNet]
+    set length 0
+    set last   NULL
+    while {[set flop [sink_flop $net]] ne "NULL"} {
+        if {[dict exists $seen [$flop getName]]} {
+            lappend chain_faults "chain $chain loops at [$flop getName]"
+            break
+        }
+        dict set seen [$flop getName] $chain
+        incr length
+        set last $flop
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    if {$net eq "NULL" || ![reaches_port $net $out_port]} {
+        lappend chain_faults "chain $chain does not reach ${scan_out_port}\[$chain\]"
+    }
+    if {$last ne "NULL"} {
+        foreach pattern $scan_sync_first_stage {
+            if {[string match $pattern [string map {\\ {}} [$last getName]]]} {
+                lappend chain_faults "chain $chain ends on synchronizer stage [$last getName]"
+            }
+        }
+    }
+    lappend chain_lengths $length
+}
+
+set scan_flops 0
+set unchained {}
+foreach inst [$block getInsts] {
+    if {[string match "SDF*" [[$inst getMaster] getName]]} {
+        incr scan_flops
+        if {![dict exists $seen [$inst getName]]} {
+            lappend unchained [$inst getName]
+        }
+    }
+    if {[string match "DFF*" [[$inst getMaster] getName]]} {
+        lappend unchained "[$inst getName] (not a scan flop)"
+    }
+}
+set spread [expr {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths]}]
+verdict scan_chains [expr {$chain_faults eq {} && $unchained eq {}}] \
+    "$scan_flops scan flops, [llength $unchained] outside the chains, faults: [join [lrange $chain_faults 0 3] {; }]"
+verdict scan_balance [expr {$spread <= 1}] "lengths [join $chain_lengths { }]"
+
+finish

@@ -1,0 +1,111 @@
+# ==============================================================================
+# barisal_lvd.toml: decoder top level, sign-off configuration
+# ==============================================================================
+
+include = "signoff/barisal_lvd.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/barisal_lvd/synth/barisal_lvd.v"
+def   = "build/barisal_lvd/final/barisal_lvd.def"
+gds   = "build/barisal_lvd/final/barisal_lvd.gds"
+
+# ==============================================================================
+# Hardened engine and its macros
+# ==============================================================================
+[[macro]]
+name = "lvd_engine"
+lef  = "build/lvd_engine/lvd_engine.lef"
+gds  = "build/lvd_engine/final/lvd_engine.gds"
+lib  = { slow = "build/lvd_engine/lvd_engine_slow.lib", typical = "build/lvd_engine/lvd_engine_typical.lib", fast = "build/lvd_engine/lvd_engine_fast.lib" }
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/barisal_lvd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/barisal_lvd.shift.sdc"]
+
+# ==============================================================================
+# Port budgets beside the specification's
+# ==============================================================================
+# Clocks, raw resets and scan pins have no budget in functional mode
+[[timing.port]]
+name    = ["core_clk", "pclk", "tck", "rst_n", "presetn", "scan_*"]
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# trst_n comes from the same tester as tms, and its recovery is timed against tck
+[[timing.port]]
+name     = ["trst_n"]
+modes    = ["func"]
+input_ns = [0.0, 20.0]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each raw reset enters a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 clears the TAP flops asynchronously, with recovery and removal timed against tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_ctrl_cdc.src_toggle*", "u_apb.u_ctrl_cdc.dst_ack*",
+          "u_apb.u_status_cdc.src_toggle*", "u_apb.u_status_cdc.dst_ack*",
+          "u_bist.status_toggle*", "u_bist.status_ack*", "u_tap.tlr*",
+          "u_reset.u_core_reset.stage[1]*"]
+reason = "toggle and acknowledge of the APB and BIST status handshakes, the Test-Logic-Reset level and the core reset level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.start_toggle*"]
+stages = 3
+reason = "the BIST start toggle takes one stage more than the Test-Logic-Reset level, so a TAP reset is seen first"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_ctrl_cdc.shadow*", "u_apb.u_status_cdc.shadow*", "u_bist.status_shadow*", "u_tap.bist_ctrl*"]
+reason = "held words, loaded on the far side only when a synchronized toggle has changed"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["pprot"]
+reason = "the APB4 protection attributes are ignored by the register file"
