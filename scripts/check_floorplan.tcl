@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_floorplan.tcl: engine floorplan, pin, layer and scan checks
+# check_floorplan.tcl: floorplan, pin, layer and scan checks
 # ==============================================================================
 
 source flow/top/settings.tcl
@@ -30,10 +30,6 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 proc layer_number {name} {
     return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
-}
-
-proc overlaps {box x0 y0 x1 y1} {
-    return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
 }
 
 proc finish {} {
@@ -122,8 +118,10 @@ if {$level eq "top"} {
     verdict keepout_routing [expr {$missing eq {}}] "layers without an obstruction: [join $missing { }]"
 
     set inside {}
+    lassign $keepout x0 y0 x1 y1
     foreach inst [$block getInsts] {
-        if {[overlaps [$inst getBBox] {*}$keepout]} {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
             lappend inside [$inst getName]
         }
     }
@@ -244,6 +242,8 @@ verdict clock_pin_middle [expr {$clock_offset <= 1.0}] [format "%.3f um from the
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
+# The macro pins sit on M4 tracks when a macro's origin is on the M4 pitch
+set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
 set macro_count 0
 set bad_macros {}
 foreach inst [$block getInsts] {
@@ -255,12 +255,12 @@ foreach inst [$block getInsts] {
     if {[$inst getOrient] ni {R0 MY}
         || [$box xMin] < [$die xMin] || [$box xMax] > [$die xMax]
         || [$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]
-        || ![$inst isFixed]} {
+        || ![$inst isFixed] || [$box yMin] % $m4_pitch != 0} {
         lappend bad_macros "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
     }
 }
 verdict macros [expr {$macro_count == 12 && $bad_macros eq {}}] \
-    "$macro_count macros, [llength $bad_macros] not R0 or MY, fixed and inside [lrange $bad_macros 0 2]"
+    "$macro_count macros, [llength $bad_macros] not R0 or MY, fixed, inside and on the M4 tracks [lrange $bad_macros 0 2]"
 
 # ------------------------------------------------------------------------------
 # Supplies
@@ -282,6 +282,12 @@ foreach inst [$block getInsts] {
 verdict supply_pins [expr {$unsupplied eq {}}] \
     "[llength $unsupplied] supply pins off their net [lrange $unsupplied 0 2]"
 
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getName] [$inst getBBox]
+    }
+}
 set macro_vias [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -294,24 +300,19 @@ foreach net [$block getNets] {
                 continue
             }
             lassign [$sbox getViaXY] x y
-            foreach inst [$block getInsts] {
-                if {[[$inst getMaster] isBlock]} {
-                    set box [$inst getBBox]
-                    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-                        dict incr macro_vias "[$inst getName] [$net getName]"
-                    }
+            foreach {name box} $macro_boxes {
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                    dict incr macro_vias "$name [$net getName]"
                 }
             }
         }
     }
 }
 set unfed {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach net {VDD VSS} {
-            if {![dict exists $macro_vias "[$inst getName] $net"]} {
-                lappend unfed "[$inst getName] $net"
-            }
+foreach {name box} $macro_boxes {
+    foreach net {VDD VSS} {
+        if {![dict exists $macro_vias "$name $net"]} {
+            lappend unfed "$name $net"
         }
     }
 }
