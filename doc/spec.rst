@@ -590,3 +590,58 @@ K = 40 and level 2 it decodes slightly better than the floating-point
 decoder, because its margins saturate at 31 and equal windows then go to the
 lowest step, which suits this rate better than the single largest margin.
 Rates below 0.005 rest on fewer than 20 errors and show only the trend.
+
+13 Sizing and floorplan
+=======================
+
+13.1 Number of list ACS units
+-----------------------------
+
+P was chosen at the first full synthesis of the engine (SS corner, 1.111 ns)
+as the value whose cell count lies nearest the estimate of 25,000 cells.
+
+.. table:: Engine size by P
+
+   ===  ===========  =========  ===========================  =====
+   P    Logic cells  Registers  Area with macros (um2)       SLVT
+   ===  ===========  =========  ===========================  =====
+   8    26,102       5,200      8,431                        3.2%
+   4    19,909       4,128      7,661                        3.2%
+   ===  ===========  =========  ===========================  =====
+
+P = 8 is 4.4% over the estimate and P = 4 is 20% under it, so ``LIST_ACS``
+is 8. At P = 8 the steady-state interval at K = 80 is 2,054 cycles against
+the bound of 2,220 (at P = 4, 3,973 against 4,140).
+
+13.2 Engine outline
+-------------------
+
+Starting utilization is the standard-cell area of the synthesized netlist,
+with every flop counted as its scan flop, plus the taps and end caps and the
+twelve macros, over the core area. The first full synthesis gives
+3,679 um2 of cells, 97 um2 of taps and end caps and 5,382 um2 of macros, in
+all 9,158 um2, which needs a core of 17,279 um2 at 53%. The outline is
+131.328 x 131.760 um, which gives 52.9%. The width is a multiple of 0.432 um
+so that sites and M5 tracks line up with the top, and the height a multiple
+of 2.16 um (eight rows) so that the macro pins lie on M4 tracks. The outline
+is derived again from the netlist at RTL freeze.
+
+The spine edge is south in the engine's own frame, and every signal pin lies
+on it, grouped by interface with the clock pin at its middle. The three
+survivor macros stand side by side in the north-east with their pins facing
+west, each with a pin channel of about 8 um. The eight metric banks form two
+columns of four with 2.7 um gaps, their pin edges facing the ACS array
+between them, and the soft buffer sits under the west column beside the load
+pins. Macros keep R0 or MY. Cells that drive a macro's inputs are held in a
+region in front of its pins, because nothing below M6 can cross a macro.
+
+13.3 Top outline
+----------------
+
+The top is a 2:1 rectangle of 620.352 x 311.040 um. The upper row holds a
+west bay for the input, APB, TAP and synchronizer logic, then engines 0 to 3
+in R0. The lower row holds engines 4, 5 and 6, the 45 x 45 um keep-out, then
+engine 7, all mirrored (MX) so that their pins face the spine. Channels
+between engines are 9.936 um wide, within the 10 um limit. A spine of about
+37 um between the rows carries the load bus, the result merge, the BIST and
+scan wiring and the ``core_clk`` trunk.
