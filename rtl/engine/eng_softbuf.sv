@@ -329,9 +329,14 @@ module eng_softbuf (
         endcase
     end
 
+    // Each field is written at a constant position. Yosys reads a select at
+    // 10*capture_stream as a shift by a negative amount, and Verilator
+    // returns zero for that, which drops streams 1 and 2.
     always_ff @(posedge clk) begin
-        if (capture) begin
-            soft_data[10*capture_stream +: 10] <= field_value;
+        for (int stream = 0; stream < 3; stream++) begin
+            if (capture && (capture_stream == 2'(stream))) begin
+                soft_data[10*stream +: 10] <= field_value;
+            end
         end
     end
 
