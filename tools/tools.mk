@@ -106,6 +106,37 @@ $(ENGINE_DIR)/3_place.def: $(STAMPS)/place-engine.sha
 	@mkdir -p $(ENGINE_DIR)/logs
 	$(ENGINE_LAYOUT_ENV) $(LAYPNR) -exit flow/engine/place.tcl > $(ENGINE_DIR)/logs/3_place.log 2>&1
 
+$(ENGINE_DIR)/4_cts.odb: $(STAMPS)/cts-engine.sha
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(ENGINE_LAYOUT_ENV) $(LAYPNR) -exit flow/engine/cts.tcl > $(ENGINE_DIR)/logs/4_cts.log 2>&1
+
+$(ENGINE_DIR)/5_1_grt.odb: $(STAMPS)/grt-engine.sha
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(ENGINE_LAYOUT_ENV) $(LAYPNR) -exit flow/engine/global_route.tcl > $(ENGINE_DIR)/logs/5_1_grt.log 2>&1
+
+$(ENGINE_DIR)/5_2_route.odb: $(STAMPS)/route-engine.sha
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(ENGINE_LAYOUT_ENV) $(LAYPNR) -exit flow/engine/detail_route.tcl > $(ENGINE_DIR)/logs/5_2_route.log 2>&1
+
+# The final DEF is what the GDS, the views and sign-off read.
+$(ENGINE_FINAL).def: $(STAMPS)/eco-engine.sha
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(ENGINE_LAYOUT_ENV) $(LAYPNR) -exit flow/engine/eco.tcl > $(ENGINE_DIR)/logs/5_3_eco.log 2>&1
+
+# Views are written one corner a session, from constraints without the
+# driving cell, which write_timing_model would count into every arc. The
+# constraints handed off are those of the final database.
+ENGINE_VIEW_CORNERS := slow typical fast
+
+$(ENGINE_VIEWS)/lvd_engine.lef: $(STAMPS)/views-engine.sha
+	@rm -rf $(ENGINE_VIEWS) && mkdir -p $(ENGINE_VIEWS)/logs
+	cp $(ENGINE_FINAL).sdc $(ENGINE_VIEWS)/lvd_engine.sdc
+	grep -v '^set_driving_cell' $(ENGINE_FUNC_SDC) > $(ENGINE_VIEWS)/lvd_engine.views.sdc
+	for corner in $(ENGINE_VIEW_CORNERS); do \
+	    $(ENGINE_LAYOUT_ENV) ENGINE_VIEW_SDC=$(ENGINE_VIEWS)/lvd_engine.views.sdc ENGINE_CORNER=$$corner \
+	        $(LAYPNR) -exit flow/engine/views.tcl > $(ENGINE_VIEWS)/logs/$$corner.log 2>&1; \
+	done
+
 $(ENGINE_DIR)/reports/3_place_summary.txt: $(STAMPS)/report-engine.sha
 	@mkdir -p $(ENGINE_DIR)/logs
 	$(ENGINE_LAYOUT_ENV) ENGINE_STAGE=3_place $(LAYPNR) -exit flow/engine/report.tcl \
@@ -116,12 +147,35 @@ $(ENGINE_DIR)/lvd_engine.lef: $(STAMPS)/abstract-engine.sha
 	$(ENGINE_LAYOUT_ENV) ENGINE_STAGE=3_place $(LAYPNR) -exit flow/engine/abstract.tcl \
 	    > $(ENGINE_DIR)/logs/abstract.log 2>&1
 
-# The top floorplan reads no Liberty yet, so it takes no constraints.
-TOP_LAYOUT_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_OUT=$(TOP_DIR) ENGINE_LEF=$(ENGINE_DIR)/lvd_engine.lef
+# Every top stage reads the engine views copied into the top's own folder.
+TOP_LAYOUT_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_OUT=$(TOP_DIR) TOP_SDC=$(TOP_FUNC_SDC) ENGINE_VIEWS=$(TOP_ENGINE)
+
+# $(call top_stage,SCRIPT,LOG)
+define top_stage
+	@mkdir -p $(TOP_DIR)/logs
+	$(TOP_LAYOUT_ENV) $(LAYPNR) -exit flow/top/$(1).tcl > $(TOP_DIR)/logs/$(2).log 2>&1
+endef
 
 $(TOP_DIR)/2_floorplan.odb: $(STAMPS)/floorplan-top.sha
-	@mkdir -p $(TOP_DIR)/logs
-	$(TOP_LAYOUT_ENV) $(LAYPNR) -exit flow/top/floorplan.tcl > $(TOP_DIR)/logs/2_floorplan.log 2>&1
+	$(call top_stage,floorplan,2_floorplan)
+
+$(TOP_DIR)/2_grid.odb: $(STAMPS)/grid-top.sha
+	$(call top_stage,pdn,2_grid)
+
+$(TOP_DIR)/3_place.odb: $(STAMPS)/place-top.sha
+	$(call top_stage,place,3_place)
+
+$(TOP_DIR)/4_cts.odb: $(STAMPS)/cts-top.sha
+	$(call top_stage,cts,4_cts)
+
+$(TOP_DIR)/5_1_grt.odb: $(STAMPS)/grt-top.sha
+	$(call top_stage,global_route,5_1_grt)
+
+$(TOP_DIR)/5_2_route.odb: $(STAMPS)/route-top.sha
+	$(call top_stage,detail_route,5_2_route)
+
+$(TOP_FINAL).def: $(STAMPS)/finish-top.sha
+	$(call top_stage,finish,5_3_finish)
 
 # The placed engine is read again under --no-guess, which stops at an SDC
 # name that matches nothing, and the run record then judges placement,
