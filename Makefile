@@ -10,6 +10,8 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := all
 
 PYTHON  ?= python3
+# Python with KLayout's module
+PYTHON_EXE ?= python3
 CC      ?= gcc
 THREADS ?= 4
 
@@ -33,9 +35,13 @@ TOP_FUNC_SDC    := constraints/barisal_lvd.func.sdc
 ENGINE_DIR     := build/lvd_engine
 ENGINE_NETLIST := $(ENGINE_DIR)/synth/lvd_engine.v
 ENGINE_PLACED  := $(ENGINE_DIR)/3_place.def
-ENGINE_LIBS    := $(wildcard $(ENGINE_DIR)/lvd_engine_slow.lib)
+ENGINE_FINAL   := $(ENGINE_DIR)/final/lvd_engine
+ENGINE_VIEWS   := $(ENGINE_DIR)/views
+ENGINE_LIBS    := $(wildcard $(ENGINE_VIEWS)/lvd_engine_slow.lib)
 TOP_DIR        := build/barisal_lvd
 TOP_NETLIST    := $(TOP_DIR)/synth/barisal_lvd.v
+TOP_ENGINE     := $(TOP_DIR)/engine
+TOP_FINAL      := $(TOP_DIR)/final/barisal_lvd
 MODEL_DIR      := build/model
 MODEL_BIN      := $(MODEL_DIR)/lvd_model
 FLOW_DIR       := build/flow
@@ -57,15 +63,37 @@ INPUTS_synth-engine         := $(ENGINE_DESIGN) $(ENGINE_RTL) $(ENGINE_FUNC_SDC)
 SETTINGS_synth-engine       := $(ENGINE_PARAMS)
 INPUTS_synth-top            := $(TOP_DESIGN) $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(ENGINE_LIBS)
 ENGINE_COMMON_SCRIPTS       := $(addprefix flow/engine/,settings.tcl read_design.tcl)
-INPUTS_outline-engine       := $(ENGINE_NETLIST) $(ENGINE_COMMON_SCRIPTS) flow/engine/outline.tcl
+INPUTS_outline-engine       := $(ENGINE_NETLIST) $(ENGINE_COMMON_SCRIPTS) $(addprefix flow/engine/,outline.tcl macros.tcl)
 INPUTS_floorplan-engine     := $(ENGINE_NETLIST) $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
-                               $(addprefix flow/engine/,floorplan.tcl scan_swap.tcl macros.tcl pdn.tcl pins.tcl)
+                               $(addprefix flow/engine/,floorplan.tcl scan_swap.tcl macros.tcl pin_regions.tcl pdn.tcl pins.tcl)
 INPUTS_place-engine         := $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
-                               $(addprefix flow/engine/,place.tcl scan_stitch.tcl scan_enable_tree.tcl)
+                               $(addprefix flow/engine/,place.tcl scan_stitch.tcl scan_enable_tree.tcl region_adopt.tcl)
+INPUTS_cts-engine           := $(ENGINE_DIR)/3_place.odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
+                               $(addprefix flow/engine/,cts.tcl region_adopt.tcl)
+INPUTS_grt-engine           := $(ENGINE_DIR)/4_cts.odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
+                               $(addprefix flow/engine/,global_route.tcl region_adopt.tcl)
+INPUTS_route-engine         := $(ENGINE_DIR)/5_1_grt.odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
+                               flow/engine/detail_route.tcl
+INPUTS_eco-engine           := $(ENGINE_DIR)/5_2_route.odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
+                               flow/engine/eco.tcl
+INPUTS_gds-engine           := $(ENGINE_FINAL).def flow/engine/stream_gds.py
+INPUTS_views-engine         := $(ENGINE_FINAL).odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) flow/engine/views.tcl
 INPUTS_report-engine        := $(ENGINE_PLACED) $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) flow/engine/report.tcl
 INPUTS_abstract-engine      := $(ENGINE_PLACED) $(ENGINE_COMMON_SCRIPTS) flow/engine/abstract.tcl
-INPUTS_floorplan-top        := $(TOP_NETLIST) $(TOP_FUNC_SDC) $(ENGINE_DIR)/lvd_engine.lef \
-                               $(wildcard flow/top/*.tcl)
+INPUTS_engine-views-top     := $(ENGINE_VIEWS)/lvd_engine.lef $(wildcard $(ENGINE_VIEWS)/lvd_engine_*.lib) \
+                               $(ENGINE_FINAL).gds flow/top/engine_abstract.py
+TOP_COMMON_SCRIPTS          := flow/engine/settings.tcl $(addprefix flow/top/,settings.tcl read_design.tcl)
+TOP_SDCS                    := $(TOP_FUNC_SDC) constraints/barisal_lvd.shift.sdc
+INPUTS_floorplan-top        := $(TOP_NETLIST) $(TOP_ENGINE)/lvd_engine.lef flow/engine/settings.tcl \
+                               flow/top/settings.tcl flow/top/floorplan.tcl
+INPUTS_grid-top             := $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON_SCRIPTS) flow/top/pdn.tcl
+INPUTS_place-top            := $(TOP_DIR)/2_grid.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) \
+                               $(addprefix flow/top/,place.tcl scan_swap.tcl scan_stitch.tcl scan_enable_tree.tcl)
+INPUTS_cts-top              := $(TOP_DIR)/3_place.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/cts.tcl
+INPUTS_grt-top              := $(TOP_DIR)/4_cts.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/global_route.tcl
+INPUTS_route-top            := $(TOP_DIR)/5_1_grt.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/detail_route.tcl
+INPUTS_finish-top           := $(TOP_DIR)/5_2_route.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/finish.tcl
+INPUTS_gds-top              := $(TOP_FINAL).def $(TOP_ENGINE)/lvd_engine.gds flow/top/stream_gds.py
 INPUTS_check-placed-engine  := $(ENGINE_DIR)/3_place.odb $(ENGINE_FUNC_SDC) tools/check_placed.tcl
 INPUTS_eqcheck-engine       := $(ENGINE_DIR)/3_place.v $(ENGINE_NETLIST) $(ENGINE_RTL) tools/eqcheck.sh
 INPUTS_early-engine         := $(ENGINE_PLACED) $(ENGINE_DESIGN) $(wildcard constraints/lvd_engine.*.sdc) \
@@ -81,10 +109,24 @@ $(STAMPS)/%.sha: FORCE
 # Stamps of later stages are hashed after the earlier stage has run
 $(STAMPS)/outline-engine.sha:      $(ENGINE_NETLIST)
 $(STAMPS)/floorplan-engine.sha:    $(ENGINE_NETLIST)
+$(STAMPS)/cts-engine.sha:          $(ENGINE_PLACED)
+$(STAMPS)/grt-engine.sha:          $(ENGINE_DIR)/4_cts.odb
+$(STAMPS)/route-engine.sha:        $(ENGINE_DIR)/5_1_grt.odb
+$(STAMPS)/eco-engine.sha:          $(ENGINE_DIR)/5_2_route.odb
+$(STAMPS)/gds-engine.sha:          $(ENGINE_FINAL).def
+$(STAMPS)/views-engine.sha:        $(ENGINE_FINAL).def
 $(STAMPS)/report-engine.sha:       $(ENGINE_PLACED)
 $(STAMPS)/abstract-engine.sha:     $(ENGINE_PLACED)
 $(STAMPS)/place-engine.sha:        $(ENGINE_DIR)/2_floorplan.odb
-$(STAMPS)/floorplan-top.sha:       $(TOP_NETLIST) $(ENGINE_DIR)/lvd_engine.lef
+$(STAMPS)/engine-views-top.sha:    $(ENGINE_VIEWS)/lvd_engine.lef $(ENGINE_FINAL).gds
+$(STAMPS)/floorplan-top.sha:       $(TOP_NETLIST) $(TOP_ENGINE)/lvd_engine.lef
+$(STAMPS)/grid-top.sha:            $(TOP_DIR)/2_floorplan.odb
+$(STAMPS)/place-top.sha:           $(TOP_DIR)/2_grid.odb
+$(STAMPS)/cts-top.sha:             $(TOP_DIR)/3_place.odb
+$(STAMPS)/grt-top.sha:             $(TOP_DIR)/4_cts.odb
+$(STAMPS)/route-top.sha:           $(TOP_DIR)/5_1_grt.odb
+$(STAMPS)/finish-top.sha:          $(TOP_DIR)/5_2_route.odb
+$(STAMPS)/gds-top.sha:             $(TOP_FINAL).def
 $(STAMPS)/check-placed-engine.sha: $(ENGINE_PLACED)
 $(STAMPS)/eqcheck-engine.sha:      $(ENGINE_PLACED) $(ENGINE_NETLIST)
 $(STAMPS)/early-engine.sha:        $(ENGINE_PLACED)
@@ -92,6 +134,11 @@ $(STAMPS)/early-top.sha:           $(TOP_NETLIST)
 $(STAMPS)/cases-check.sha:         $(MODEL_BIN)
 
 include tools/tools.mk
+
+# Own checks read the last netlist of the engine flow
+CHECK_ENGINE_NETLIST := $(ENGINE_FINAL).v
+$(ENGINE_FINAL).v: $(ENGINE_FINAL).def
+include tools/own_checks.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -120,19 +167,42 @@ check-floorplan: $(ENGINE_PLACED)
 	CHECK_PLACED_DEF=$(ENGINE_DIR)/$(CHECK_PLACED_STAGE).def \
 	    openroad -exit scripts/check_floorplan.tcl
 
-PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_HEATMAP="$(3)" \
-          openroad -gui -exit flow/engine/picture.tcl > $(basename $(2)).log 2>&1
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(abspath $(2)) PICTURE_HEATMAP="$(3)" \
+          openroad -gui -exit flow/engine/picture.tcl > $(ENGINE_DIR)/logs/$(notdir $(basename $(2))).log 2>&1
 
-pictures-engine: $(ENGINE_PLACED)
+pictures-engine: $(ENGINE_PLACED) $(ENGINE_FINAL).def
 	@mkdir -p doc/images $(ENGINE_DIR)/reports
+	$(call PICTURE,$(ENGINE_FINAL).def,doc/images/lvd_engine.png,)
 	$(call PICTURE,$(ENGINE_PLACED),doc/images/lvd_engine_placed.png,)
 	$(call PICTURE,$(ENGINE_PLACED),$(ENGINE_DIR)/reports/density.png,Placement Density)
 	$(call PICTURE,$(ENGINE_PLACED),$(ENGINE_DIR)/reports/congestion.png,Estimated Congestion (RUDY))
 
-pictures-top: $(TOP_DIR)/2_floorplan.odb
+pictures-top: $(TOP_DIR)/2_floorplan.odb $(TOP_FINAL).def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(TOP_LAYOUT_ENV) PICTURE_FILE=doc/images/barisal_lvd_floorplan.png \
 	    openroad -gui -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(TOP_LAYOUT_ENV) PICTURE_DEF=$(TOP_FINAL).def PICTURE_FILE=doc/images/barisal_lvd.png \
+	    openroad -gui -exit flow/top/picture.tcl > $(TOP_DIR)/logs/picture_final.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Top engine views and GDS
+# ----------------------------------------------------------------------------
+# The top reads its own copy of the engine's views, taken at one time, with
+# the abstract's obstructions held to the engine outline.
+$(TOP_ENGINE)/lvd_engine.lef: $(STAMPS)/engine-views-top.sha
+	@rm -rf $(TOP_ENGINE) && mkdir -p $(TOP_ENGINE)
+	cp $(ENGINE_VIEWS)/lvd_engine_*.lib $(ENGINE_FINAL).gds $(TOP_ENGINE)/
+	$(PYTHON_EXE) flow/top/engine_abstract.py $(ENGINE_VIEWS)/lvd_engine.lef $(TOP_ENGINE)/lvd_engine.gds $@
+
+$(TOP_FINAL).gds: $(STAMPS)/gds-top.sha
+	$(PYTHON_EXE) flow/top/stream_gds.py $(TOP_FINAL).def $(TOP_ENGINE)/lvd_engine.lef $(TOP_ENGINE)/lvd_engine.gds $@ \
+	    > $(TOP_DIR)/logs/gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Engine GDS
+# ----------------------------------------------------------------------------
+$(ENGINE_FINAL).gds: $(STAMPS)/gds-engine.sha
+	$(PYTHON_EXE) flow/engine/stream_gds.py $(ENGINE_FINAL).def $@ > $(ENGINE_DIR)/logs/gds.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints
@@ -153,7 +223,7 @@ $(FLOW_DIR)/early/barisal_lvd.passed: $(STAMPS)/early-top.sha
 # Stages
 # ----------------------------------------------------------------------------
 .PHONY: all model cases-check lint sim-engine sim-top synth-engine synth-top outline-engine \
-        floorplan-engine place-engine report-engine abstract-engine check-placed-engine \
+        floorplan-engine place-engine cts-engine grt-engine route-engine eco-engine gds-engine views-engine report-engine abstract-engine check-placed-engine \
         floorplan-top check-floorplan pictures-engine pictures-top eqcheck-engine early sizing ci signoff signoff-engine \
         signoff-top clean FORCE
 
@@ -174,9 +244,23 @@ synth-top:           $(TOP_NETLIST)
 outline-engine:      $(ENGINE_DIR)/outline.txt
 floorplan-engine:    $(ENGINE_DIR)/2_floorplan.odb
 place-engine:        $(ENGINE_PLACED)
+cts-engine:          $(ENGINE_DIR)/4_cts.odb
+grt-engine:          $(ENGINE_DIR)/5_1_grt.odb
+route-engine:        $(ENGINE_DIR)/5_2_route.odb
+eco-engine:          $(ENGINE_FINAL).def
+gds-engine:          $(ENGINE_FINAL).gds
+views-engine:        $(ENGINE_VIEWS)/lvd_engine.lef
 report-engine:       $(ENGINE_DIR)/reports/3_place_summary.txt
 abstract-engine:     $(ENGINE_DIR)/lvd_engine.lef
 floorplan-top:       $(TOP_DIR)/2_floorplan.odb
+engine-views-top:    $(TOP_ENGINE)/lvd_engine.lef
+grid-top:            $(TOP_DIR)/2_grid.odb
+place-top:           $(TOP_DIR)/3_place.odb
+cts-top:             $(TOP_DIR)/4_cts.odb
+grt-top:             $(TOP_DIR)/5_1_grt.odb
+route-top:           $(TOP_DIR)/5_2_route.odb
+finish-top:          $(TOP_FINAL).def
+gds-top:             $(TOP_FINAL).gds
 check-placed-engine: $(ENGINE_DIR)/checks/placed.passed
 eqcheck-engine:      $(ENGINE_DIR)/eqcheck/passed
 early:               $(FLOW_DIR)/early/lvd_engine.passed $(if $(TOP_READY),$(FLOW_DIR)/early/barisal_lvd.passed)
@@ -196,11 +280,16 @@ ci:
 # The engine is signed off whole before the top, which reads its views.
 signoff: signoff-engine signoff-top
 
-signoff-engine: $(ENGINE_NETLIST)
-	signoff run signoff/lvd_engine.toml
+# Each run keeps its own folder, and only one runs at a time on a machine.
+SIGNOFF_OUT ?= build/signoff
 
-signoff-top: signoff-engine $(TOP_NETLIST)
-	signoff run signoff/barisal_lvd.toml
+signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL).gds $(ENGINE_VIEWS)/lvd_engine.lef
+	signoff run signoff/lvd_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvd_engine > $(ENGINE_DIR)/logs/signoff.log 2>&1
+
+signoff-top: signoff-engine $(TOP_NETLIST) $(TOP_FINAL).gds
+	signoff run signoff/barisal_lvd.toml -j $(THREADS) --out $(SIGNOFF_OUT)/barisal_lvd > $(TOP_DIR)/logs/signoff.log 2>&1
+
+.PHONY: engine-views-top grid-top place-top cts-top grt-top route-top finish-top gds-top
 
 FORCE:
 

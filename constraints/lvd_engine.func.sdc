@@ -59,6 +59,14 @@ set_output_delay {*}$outside -min 0   $spine_outputs
 # The scan pins carry no data outside shift, where they have budgets of their
 # own. A bound of one period keeps their paths constrained without a budget.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+# The chain ends take the same bound of one period.
 set_max_delay 1111 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+
+# A zero delay on the scan ports adds no budget, because the bound above
+# replaces the setup check. It makes the first flop of each chain and the
+# chain ends constrained in every timing tool, not only in those that take a
+# set_max_delay alone as a constraint. The ports keep their hold check, which
+# is the one that shift needs, so that the layout flow repairs it in this
+# mode.
+set_input_delay  {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]

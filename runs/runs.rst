@@ -52,21 +52,81 @@ not taken.
 The scan enable tree was rebuilt before run E1, as eng_scan_enable.rst
 records.
 
-2 Top
+2 Engine clock tree and routing
+===============================
+
+Runs R1 to R10 start from run E16's placement of the later netlist and add
+the clock tree, timing repair at SS and FF, the global and detailed routes, a
+repair on extracted wires and the fill. Slack at the clock tree and the
+global route is on estimated wires over both corners, and slack of runs R6
+and R9 is the flow's own on extracted wires. Runs R4 and R10 went through a
+whole sign-off run (S1 and S3), whose figures the table gives for them. The
+hold figure of R4 is the shift mode's, and all other modes met hold there.
+The sign-off run S2 of run R9 was stopped after its IR drop check failed.
+
+The table gives each run with the stage it reached, the worst and total
+setup slack, the worst hold slack, the gcell edges short of tracks after the
+last global route, the router's violations and the cell area.
+
+.. table:: Engine routing runs
+
+   ===  =============================================  ============  ========  ========  ========  ========  =====  =========  ===========================
+   Run  Change                                         Stage         WNS (ns)  TNS (ns)  Hold(ns)  Overflow  DRC    Area(um2)  Record
+   ===  =============================================  ============  ========  ========  ========  ========  =====  =========  ===========================
+   R1   macro clocks on the nearest leaf net           clock tree    -0.038    -0.897    -0.061    --        --     --         eng_route_1_macro_clocks.rst
+   R2   macro clocks left to the tree builder          clock tree    +0.001    0.000     +0.001    --        --     --         eng_route_1_macro_clocks.rst
+   R3   own macro buffers, one level up                clock tree    -0.026    -0.058    -0.019    --        --     --         eng_route_1_macro_clocks.rst
+   R4   R3 fed from the channel mouth                  sign-off S1   +0.129    0.000     -0.048    86        0      4,332.4    eng_route_2_signoff.rst
+   R5   R4 two levels up                               clock tree    +0.014    0.000     +0.008    --        --     --         eng_route_1_macro_clocks.rst
+   R6   R4 three levels up                             repair        +0.139    0.000     +0.010    11        0      --         eng_route_1_macro_clocks.rst
+   R7   R6, input buffers, scan port hold, scan_en     global route  +0.121    0.000     +0.008    10        --     --         eng_route_2_signoff.rst
+   R8   R7 with M5 straps at 2.7 um                    global route  -0.070    --        -0.003    537       --     --         eng_route_2_signoff.rst
+   R9   R7 with three strap pairs over each bank       sign-off S2   +0.098    0.000     +0.012    24        0      --         eng_route_2_signoff.rst
+   R10  R9, survivor clock buffers under the macro     sign-off S3   +0.126    0.000     +0.012    103       0      4,321.8    eng_route_2_signoff.rst
+   ===  =============================================  ============  ========  ========  ========  ========  =====  =========  ===========================
+
+Run R8 stopped at the global route, which ended with overflow. A global
+route takes about half a minute, the detailed route one to three minutes,
+and a whole sign-off run about 30 minutes with 4 cores.
+
+3 Top
 =====
 
-The top floorplan is a draft on the abstract of run E13 and the synthesized
-top netlist. It has no power grid and was not placed.
+Run T1 is the floorplan draft on the placement abstract of run E13. Runs T2
+to T6 start from the synthesized top netlist and a copy of the routed
+engine's views (abstract, Liberty at SS, TT and FF, and GDS), and go through
+the power grid, scan, placement, the three clock trees, timing repair at SS
+and FF in the functional and shift modes, the routes and the fill. Slack at
+the global route is on estimated wires, and that of run T5 on the flow's own
+extraction. The figures of runs T4 and T6 are those of the top's sign-off
+runs TS1 and TS3, on extracted wires, with the engines timed by their
+Liberty views. Run TS2, on run T5, was stopped once run T6 replaced it. The
+area is that of the top's own cells, without fill and taps.
+
+The table gives each run with the stage it reached, the worst and total
+setup slack, the worst hold slack, the gcell edges short of tracks after the
+last global route, the router's violations and the cell area.
 
 .. table:: Top runs
 
-   ===  =========  ==================  ===================================  ====================
-   Run  Stage      Outline (um)        Result                               Record
-   ===  =========  ==================  ===================================  ====================
-   T1   floorplan  620.352 x 311.040   83 taps in the keep-out, then none   top_floorplan_1.rst
-   ===  =========  ==================  ===================================  ====================
+   ===  =====================================  ============  ========  ========  ========  ========  =====  =========  =========================
+   Run  Change                                 Stage         WNS (ns)  TNS (ns)  Hold(ns)  Overflow  DRC    Area(um2)  Record
+   ===  =====================================  ============  ========  ========  ========  ========  =====  =========  =========================
+   T1   first floorplan                        floorplan     --        --        --        --        --     --         top_floorplan_1.rst
+   T2   grid, scan, trees, routes              detail route  +0.081    0.000     +0.008    0         3,031  --         top_route_1_pin_access.rst
+   T3   T2, abstract held to the outline       detail route  +0.050    0.000     +0.013    0         59     --         top_route_1_pin_access.rst
+   T4   T3, M5 straps clear of the pin edges   sign-off TS1  +0.125    0.000     +0.009    0         0      3,878.4    top_route_1_pin_access.rst
+   T5   T4, M7 to M9 straps twice as dense     fill          +0.089    0.000     +0.009    0         0      --         top_grid_1_mesh.rst
+   T6   T5, M7 at 1 um, M8 and M9 at 2 um      sign-off TS3  +0.104    0.000     +0.010    0         0      3,894.7    top_signoff_1.rst
+   ===  =====================================  ============  ========  ========  ========  ========  =====  =========  =========================
 
-3 Floorplan check
+Runs T2 and T3 were stopped in the detailed route, whose count is that of
+its second and fourth iteration. From the netlist to the fill, a run takes
+about four minutes on 8 threads, and its GDS a quarter of a minute. A
+sign-off run of the layout and timing checks alone takes about 17 minutes
+with 4 cores.
+
+4 Floorplan check
 =================
 
 The floorplan check was run once on a copy of the layout of run E13 with one

@@ -66,6 +66,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macros
 # ------------------------------------------------------------------------------
 # Macro supply pins are M4 stripes across the whole macro, met by the M5 straps.
+# A bank draws its current through the vias of the one strap pair that the
+# core grid lays over it, which cost it 1.3% of drop. The banks get three
+# pairs of their own instead, kept 1 um clear of the pin edge on either side.
+define_pdn_grid -name banks -voltage_domains Core -macro -cells $bank_master \
+    -orient {R0 MY} -halo [list $macro_row_halo_um $macro_row_halo_um]
+add_pdn_stripe -grid banks -layer M5 -width $m5_strap_width_um \
+    -spacing $m5_strap_spacing_um -pitch $bank_strap_pitch_um -offset $bank_strap_offset_um \
+    -number_of_straps $bank_strap_count
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains Core -macro -default \
     -orient {R0 MY} -halo [list $macro_row_halo_um $macro_row_halo_um]
 add_pdn_connect -grid macros -layers {M4 M5}

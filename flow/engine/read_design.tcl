@@ -9,8 +9,17 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
     read_lef $platform_dir/lef/$macro.lef
 }
-foreach liberty $liberty_files {
-    read_liberty $liberty
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        foreach liberty [corner_liberty $corner] {
+            read_liberty -corner $corner $liberty
+        }
+    }
+} else {
+    foreach liberty [corner_liberty $timing_corners] {
+        read_liberty $liberty
+    }
 }
 
 if {[info exists checkpoint_db]} {

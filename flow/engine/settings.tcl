@@ -27,18 +27,28 @@ set cell_lefs               [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters           {fakeram_256x128 fakeregfile_32x46 fakeram7_256x32}
 
-# Slow corner only, because hold is read after the clock tree
+# Placement times the slow corner alone. The clock tree and later stages
+# load the fast corner too, for hold.
 set liberty_dir             $platform_dir/lib/NLDM
-set liberty_files {}
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib} {
-        lappend liberty_files $liberty_dir/asap7sc7p5t_[format $group $vt]
+set corner_tags             {slow SS typical TT fast FF}
+set timing_corners          {slow}
+
+proc corner_liberty {corner} {
+    global liberty_dir corner_tags macro_masters
+    set tag   [dict get $corner_tags $corner]
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            lappend files $liberty_dir/asap7sc7p5t_[format $group $vt $tag]
+        }
     }
-}
-foreach macro $macro_masters {
-    lappend liberty_files $liberty_dir/$macro.lib
+    # The macros have a typical view only, which serves every corner
+    foreach macro $macro_masters {
+        lappend files $liberty_dir/$macro.lib
+    }
+    return $files
 }
 
 # ==============================================================================
@@ -97,6 +107,9 @@ set rail_width_um           0.018
 set m5_strap_width_um       0.12
 set m5_strap_spacing_um     0.072
 set m5_strap_pitch_um       5.4
+set bank_strap_pitch_um     1.35
+set bank_strap_offset_um    1.0
+set bank_strap_count        3
 set m6_strap_width_um       0.288
 set m6_strap_spacing_um     0.096
 set m6_strap_pitch_um       2.7
@@ -106,12 +119,54 @@ set tap_distance_um         25
 set tap_reach_um            30.0
 
 # ==============================================================================
+# Clock tree
+# ==============================================================================
+# Clock wires are estimated on M5, whose resistance is a third of the
+# platform's default for clocks.
+set clock_wire_layer        M5
+set clock_root_buffer       BUFx12f_ASAP7_75t_R
+set clock_buffers           {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_buffer_pattern    BUFx*_ASAP7_75t_R
+set clock_max_skew          30
+set clock_max_sink_slew     60
+set macro_clock_pins        {clk rclk wclk}
+set macro_clock_buffers     1
+set macro_clock_buffer      BUFx8_ASAP7_75t_R
+set macro_buffer_offset_um  1.5
+set macro_clock_levels_up   3
+
+# Repair margins in ps. Hold keeps a few ps for flat timing at the top.
+set setup_margin_ps         10
+set hold_margin_ps          5
+
+# ==============================================================================
 # Routing
 # ==============================================================================
 set signal_layers           M2-M5
 set clock_layers            M2-M5
+set signal_bottom_layer     M2
 set signal_top_layer        M5
 set supply_top_layer        M6
+
+# Global routing holds back 10% of the tracks, not the platform's 25%, at
+# which the mouths of the survivor channels overflowed. The detailed router
+# closes what is left there.
+set routing_adjustment      0.10
+
+# Repair on extracted wires after routing, in ps
+set eco_setup_margin_ps     5
+set eco_hold_margin_ps      3
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+# Each threshold flavour is filled with its own cells, whose implants match
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}
 
 # ==============================================================================
 # Placement
