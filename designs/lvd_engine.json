@@ -28,6 +28,7 @@
       "+test=random",
       "+test=strong",
       "+test=ties",
+      "+test=lists",
       "+test=reset",
       "+test=bist",
       "+test=backpressure"

@@ -361,6 +361,32 @@ static void gen_eng_random(lvd_rng *rng, vector_file *file)
     }
 }
 
+// Candidates released below rank 0, with a CRC failure in every third
+// slot. Noisy random candidates rarely leave rank 0, so they are kept only
+// when the model releases them at rank 1 or lower in the list.
+static void gen_eng_lists(lvd_rng *rng, vector_file *file)
+{
+    candidate cand;
+    int       kept = 0;
+
+    while (kept < 90) {
+        uint32_t   words[LVD_K_MAX + 1];
+        lvd_result res;
+        int        k     = LVD_K_MIN + (int)lvd_rand_below(rng, 57);
+        int        ecode = (int)lvd_rand_below(rng, 6);
+        int        want_fail = (kept % 3) == 2;
+
+        setup(&cand, k, ecode, random_mask(rng));
+        make_noisy(rng, &cand, random_sigma(rng, k, ecode) * 3 / 4 + 256);
+        engine_load(&cand, (unsigned)(file->items % 64), words);
+        lvd_engine_decode(words, cand.k + 1, &res);
+        if (want_fail ? !res.pass : (res.pass && res.rank >= 1)) {
+            add_engine(file, &cand);
+            kept++;
+        }
+    }
+}
+
 // Clean at full strength. Level 1 carries 72 bits, so only the lengths
 // that leave it a code rate below one are sent there.
 static void gen_eng_strong(lvd_rng *rng, vector_file *file)
@@ -775,7 +801,8 @@ static const file_spec file_table[] = {
     { "top_burst3",   NULL,             gen_top_burst3   },
     { "top_random",   NULL,             gen_top_random   },
     { "top_k24",      NULL,             gen_top_k24      },
-    { "top_errors",   NULL,             gen_top_errors   }
+    { "top_errors",   NULL,             gen_top_errors   },
+    { "eng_lists",    gen_eng_lists,    NULL             }
 };
 
 #define FILE_COUNT ((int)(sizeof file_table / sizeof file_table[0]))

@@ -731,6 +731,8 @@ module lvd_engine_tb;
         bound = 3 * 80 * 64 / int'(list_acs) + 300;
         $display("FIGURE k80_cycles %0d", mean);
         $display("FIGURE list_acs %0d", list_acs);
+        $display("FIGURE steady_from_ns %0d", int'(result_cycle[first] * period_ns));
+        $display("FIGURE steady_to_ns %0d", int'(result_cycle[results_done - 1] * period_ns));
         $display("K = 80 interval %0d cycles over %0d results, bound %0d", mean, intervals, bound);
         if (mean > bound)
             fail(-1, $sformatf("K = 80 interval %0d cycles exceeds %0d", mean, bound));
@@ -872,6 +874,15 @@ module lvd_engine_tb;
         wait_drained();
         run_cycles(40);
 
+        // Reset while pending behind a decoding candidate
+        queue_candidates(1);
+        wait_loaded(1);
+        start_bist(1'b0);
+        run_cycles(50);
+        apply_reset(RESET_CYCLES, 1, 100);
+        wait_drained();
+        run_cycles(40);
+
         // Reset during a run, then a candidate offered at release
         start_bist(1'b1);
         run_cycles(1200);
@@ -963,6 +974,7 @@ module lvd_engine_tb;
                 test_stream("tests/cases/eng_strong.hex");
             end
             "ties":         test_stream("tests/cases/eng_ties.hex");
+            "lists":        test_stream("tests/cases/eng_lists.hex");
             "reset":        test_reset();
             "bist":         test_bist();
             "backpressure": test_backpressure();
