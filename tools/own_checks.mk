@@ -1,5 +1,5 @@
 # ============================================================================
-# own_checks.mk: X check, scan shift and SLVT share recipes
+# own_checks.mk: X check, scan shift, SLVT and flat timing recipes
 # ============================================================================
 
 POPPY ?= poppy
@@ -109,6 +109,53 @@ $(CHECKS_DIR)/slvt_share/final.txt: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(call slvt_share,$@,$(CHECK_ENGINE_NETLIST),$(CHECK_TOP_NETLIST))
 
 # ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Both levels' final netlists and parasitics in one session for each mode and
+# corner. Each session also measures the clock tree at both levels.
+FLAT_DIR     := build/flat
+FLAT_RUNS    := func/SS func/TT func/FF shift/SS shift/TT shift/FF
+FLAT_SPEFS   := $(addprefix $(ENGINE_VIEWS)/lvd_engine_,slow.spef typical.spef fast.spef)
+FLAT_INPUTS  := scripts/flat_timing.tcl flow/engine/settings.tcl $(TOP_SDCS) $(TOP_FINAL).v $(TOP_FINAL).spef \
+                $(ENGINE_FINAL).v $(FLAT_SPEFS)
+
+# $(call flat_timing,OUT,MODE,CORNER)
+define flat_timing
+	@rm -rf $(1) && mkdir -p $(1)
+	status=0; \
+	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(FLAT_DIR) \
+	    $(LAYPNR) -exit scripts/flat_timing.tcl > $(1)/run.log 2>&1 || status=$$?; \
+	verdict=$$(grep -E '^flat_timing: (PASS|FAIL)' $(1)/run.log || echo "flat_timing: FAIL $(2) $(3) (no verdict, exit $$status)"); \
+	echo "$$verdict" | tee $(1)/verdict.txt; \
+	[[ $$status == 0 && $$verdict == "flat_timing: PASS"* ]]
+	touch $(1)/passed
+endef
+
+$(FLAT_DIR)/%/passed: $(FLAT_INPUTS)
+	$(call flat_timing,$(@D),$(word 1,$(subst /, ,$*)),$(word 2,$(subst /, ,$*)))
+
+$(FLAT_DIR)/summary.txt: $(addsuffix /passed,$(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)))
+	cat $(addsuffix /verdict.txt,$(addprefix $(FLAT_DIR)/,$(FLAT_RUNS))) > $@
+	cat $(addsuffix /clock.txt,$(addprefix $(FLAT_DIR)/,$(filter func/%,$(FLAT_RUNS)))) > $(FLAT_DIR)/clock.txt
+
+# A core_clk period of 950 ps must fail setup, and an engine SPEF without its
+# first hundred nets must leave nets unannotated.
+FLAT_BAD := $(FLAT_DIR)/bad
+
+$(FLAT_BAD)/passed: $(FLAT_INPUTS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	sed 's/-name core_clk -period 1111 /-name core_clk -period 950 /' $(TOP_FUNC_SDC) > $(@D)/short_period.sdc
+	! cmp -s $(TOP_FUNC_SDC) $(@D)/short_period.sdc
+	$(call expect_fail,flat_timing,env FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(@D) FLAT_SDC=$(@D)/short_period.sdc \
+	    $(LAYPNR) -exit scripts/flat_timing.tcl,$(@D)/short_period.log)
+
+	awk '/^\*D_NET /{count++; drop = count <= 100} !drop {print} /^\*END/{drop = 0}' \
+	    $(ENGINE_VIEWS)/lvd_engine_slow.spef > $(@D)/lvd_engine_cut.spef
+	$(call expect_fail,flat_timing,env FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(@D) FLAT_ENGINE_SPEF=$(@D)/lvd_engine_cut.spef \
+	    $(LAYPNR) -exit scripts/flat_timing.tcl,$(@D)/cut_spef.log)
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check must fail on a copy that is known to be wrong: an engine
@@ -143,12 +190,15 @@ $(BAD_DIR)/passed: $(ENGINE_RTL) $(XCHECK_RTL_MODELS) tests/own/xcheck_engine_tb
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: xcheck xcheck-netlist scan-shift slvt-share-synth slvt-share own-checks own-checks-bad
+.PHONY: xcheck xcheck-netlist scan-shift slvt-share-synth slvt-share flat-timing flat-timing-bad own-checks \
+        own-checks-bad
 
 xcheck:           $(CHECKS_DIR)/xcheck/lvd_engine_rtl/passed $(CHECKS_DIR)/xcheck/barisal_lvd_rtl/passed
 xcheck-netlist:   $(CHECKS_DIR)/xcheck/lvd_engine_netlist/passed $(CHECKS_DIR)/xcheck/barisal_lvd_netlist/passed
 scan-shift:       $(CHECKS_DIR)/scan_shift/lvd_engine/passed $(CHECKS_DIR)/scan_shift/barisal_lvd/passed
 slvt-share-synth: $(CHECKS_DIR)/slvt_share/synth.txt
 slvt-share:       $(CHECKS_DIR)/slvt_share/final.txt
-own-checks:       xcheck xcheck-netlist scan-shift slvt-share
+flat-timing:      $(FLAT_DIR)/summary.txt
+flat-timing-bad:  $(FLAT_BAD)/passed
+own-checks:       xcheck xcheck-netlist scan-shift slvt-share flat-timing
 own-checks-bad:   $(BAD_DIR)/passed
