@@ -295,3 +295,22 @@ FORCE:
 
 clean:
 	rm -rf $(ENGINE_DIR) $(TOP_DIR) $(LINT_DIR) $(FLOW_DIR) $(STAMPS)
+
+# ----------------------------------------------------------------------------
+# IR drop maps
+# ----------------------------------------------------------------------------
+# Drawn from the whole sign-off runs of each level, so those must come first.
+IR_SUPPLY_V := 0.7
+IR_DESIGNS  := lvd_engine barisal_lvd
+IR_MAPS     := $(foreach design,$(IR_DESIGNS),doc/images/ir_$(design)_VDD.png doc/images/ir_$(design)_VSS.png)
+
+# $(call ir_map_rule,DESIGN,NET,NOMINAL)
+define ir_map_rule
+doc/images/ir_$(1)_$(2).png: $(SIGNOFF_OUT)/$(1)/ir/$(2).voltage.csv scripts/ir_map.py
+	$$(PYTHON) scripts/ir_map.py $$< $$@ --design $(1) --net $(2) --nominal $(3) --vdd $(IR_SUPPLY_V)
+endef
+$(foreach design,$(IR_DESIGNS),$(eval $(call ir_map_rule,$(design),VDD,$(IR_SUPPLY_V))))
+$(foreach design,$(IR_DESIGNS),$(eval $(call ir_map_rule,$(design),VSS,0)))
+
+.PHONY: ir-maps
+ir-maps: $(IR_MAPS)
