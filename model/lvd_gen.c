@@ -361,9 +361,9 @@ static void gen_eng_random(lvd_rng *rng, vector_file *file)
     }
 }
 
-// Candidates released below rank 0, with a CRC failure in every third
+// Candidates released at rank 2 or 3, with a CRC failure in every third
 // slot. Noisy random candidates rarely leave rank 0, so they are kept only
-// when the model releases them at rank 1 or lower in the list.
+// when the model releases them that far down the list.
 static void gen_eng_lists(lvd_rng *rng, vector_file *file)
 {
     candidate cand;
@@ -380,7 +380,7 @@ static void gen_eng_lists(lvd_rng *rng, vector_file *file)
         make_noisy(rng, &cand, random_sigma(rng, k, ecode) * 3 / 4 + 256);
         engine_load(&cand, (unsigned)(file->items % 64), words);
         lvd_engine_decode(words, cand.k + 1, &res);
-        if (want_fail ? !res.pass : (res.pass && res.rank >= 1)) {
+        if (want_fail ? !res.pass : (res.pass && res.rank >= 2)) {
             add_engine(file, &cand);
             kept++;
         }
