@@ -242,20 +242,34 @@ module eng_acs (
     assign level3_diff[0] = level2[0].metric - level2[1].metric;
     assign level3_diff[1] = level2[2].metric - level2[3].metric;
 
+    // Checks start once reset has been held for four cycles, because the
+    // pipeline holds arbitrary values from power-up until it is flushed.
+    bit [2:0] reset_run = 3'd0;
+
     always @(posedge clk) begin
-        if (!rst && valid_1) begin
+        if (!rst) begin
+            if (reset_run != 3'd4) begin
+                reset_run <= 3'd0;
+            end
+        end else if (reset_run != 3'd4) begin
+            reset_run <= reset_run + 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_run == 3'd4 && !rst && valid_1) begin
             for (int i = 0; i < 4; i++) begin
                 assert (!(valid_a[i] && valid_b[3-i]) || spread_ok(level1_diff[i]))
                     else $error("eng_acs: level 1 metrics %0d apart", $signed(level1_diff[i]));
             end
         end
-        if (!rst && valid_2) begin
+        if (reset_run == 3'd4 && !rst && valid_2) begin
             assert (!(level1[0].valid && level1[2].valid) || spread_ok(level2_diff[0]))
                 else $error("eng_acs: level 2 metrics %0d apart", $signed(level2_diff[0]));
             assert (!(level1[1].valid && level1[3].valid) || spread_ok(level2_diff[1]))
                 else $error("eng_acs: level 2 metrics %0d apart", $signed(level2_diff[1]));
         end
-        if (!rst && valid_3) begin
+        if (reset_run == 3'd4 && !rst && valid_3) begin
             assert (!(level2[0].valid && level2[1].valid) || spread_ok(level3_diff[0]))
                 else $error("eng_acs: level 3 metrics %0d apart", $signed(level3_diff[0]));
             assert (!(level2[2].valid && level2[3].valid) || spread_ok(level3_diff[1]))

@@ -354,8 +354,22 @@ module eng_issue #(
         end
     end
 
+    // Checks start once reset has been held for four cycles, because the
+    // pipeline holds arbitrary values from power-up until it is flushed.
+    bit [2:0] reset_run = 3'd0;
+
     always @(posedge clk) begin
-        if (!rst && s0_valid && !s0_first) begin
+        if (!rst) begin
+            if (reset_run != 3'd4) begin
+                reset_run <= 3'd0;
+            end
+        end else if (reset_run != 3'd4) begin
+            reset_run <= reset_run + 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_run == 3'd4 && !rst && s0_valid && !s0_first) begin
             for (int entry = 0; entry < 5; entry++) begin
                 assert (!(history_valid[entry]
                           && history_pass[entry] == s0_pass
