@@ -98,9 +98,10 @@ engine's views (abstract, Liberty at SS, TT and FF, and GDS), and go through
 the power grid, scan, placement, the three clock trees, timing repair at SS
 and FF in the functional and shift modes, the routes and the fill. Slack at
 the global route is on estimated wires, and that of run T5 on the flow's own
-extraction. The figures of runs T4 and T6 are those of the top's sign-off
-runs TS1 and TS3, on extracted wires, with the engines timed by their
-Liberty views. Run TS2, on run T5, was stopped once run T6 replaced it. The
+extraction. The figures of runs T4, T6 and T7 are those of the top's
+sign-off runs TS1, TS4 and TS6, on extracted wires, with the engines timed
+by their Liberty views. Run TS2, on run T5, was stopped once run T6
+replaced it, and run TS3 checked the layout and timing of run T6 alone. The
 area is that of the top's own cells, without fill and taps.
 
 The table gives each run with the stage it reached, the worst and total
@@ -117,7 +118,8 @@ last global route, the router's violations and the cell area.
    T3   T2, abstract held to the outline       detail route  +0.050    0.000     +0.013    0         59     --         top_route_1_pin_access.rst
    T4   T3, M5 straps clear of the pin edges   sign-off TS1  +0.125    0.000     +0.009    0         0      3,878.4    top_route_1_pin_access.rst
    T5   T4, M7 to M9 straps twice as dense     fill          +0.089    0.000     +0.009    0         0      --         top_grid_1_mesh.rst
-   T6   T5, M7 at 1 um, M8 and M9 at 2 um      sign-off TS3  +0.104    0.000     +0.010    0         0      3,894.7    top_signoff_1.rst
+   T6   T5, M7 at 1 um, M8 and M9 at 2 um      sign-off TS4  +0.104    0.000     +0.010    0         0      3,894.7    top_signoff_1.rst
+   T7   T6, M7 pairs of 0.6 um every 1.8 um    sign-off TS6  +0.099    0.000     +0.010    0         0      3,904.0    top_grid_1_mesh.rst
    ===  =====================================  ============  ========  ========  ========  ========  =====  =========  =========================
 
 Runs T2 and T3 were stopped in the detailed route, whose count is that of

@@ -11,9 +11,6 @@ foreach lef $cell_lefs {
 read_lef $engine_lef
 read_verilog $top_netlist
 link_design $top_name
-if {$top_sdc ne ""} {
-    read_sdc $top_sdc
-}
 set_thread_count $thread_count
 file mkdir $top_out
 
@@ -42,9 +39,11 @@ if {$spine_um < 30.0} {
 puts [format "top outline %.3f x %.3f um, engine %.3f x %.3f um, spine %.2f um" \
     $die_w $die_h $engine_w $engine_h $spine_um]
 
+# The core stops two rows short of the south and north edges, so that the
+# rails there and the straps that reach them stay inside the die.
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_w $die_h] \
-    -core_area [list 0 0 $die_w $die_h]
+    -core_area [list 0 $row_inset_um $die_w [expr {$die_h - $row_inset_um}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $top_signal_layers
 

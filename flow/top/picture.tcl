@@ -4,13 +4,15 @@
 
 source flow/top/settings.tcl
 set image_file [setting_from_env PICTURE_FILE doc/images/barisal_lvd_floorplan.png]
+set def_file   [setting_from_env PICTURE_DEF $top_out/2_floorplan.def]
+set routed     [expr {$def_file ne "$top_out/2_floorplan.def"}]
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $engine_lef
-read_def $top_out/2_floorplan.def
+read_def $def_file
 
 set block  [ord::get_db_block]
 set dbu    [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -28,16 +30,32 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 
 # ------------------------------------------------------------------------------
+# Routed layout
+# ------------------------------------------------------------------------------
+# The routed picture leaves out the supply meshes, which would cover the
+# signal wires, and the fill.
+if {$routed} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Layers/M8" visible false
+    gui::set_display_controls "Layers/M9" visible false
+    gui::set_display_controls "Layers/V*" visible false
+    gui::set_display_controls "Misc/Instances/names" visible false
+}
+
+# ------------------------------------------------------------------------------
 # Bumps as labels, VDD in red and VSS in blue
 # ------------------------------------------------------------------------------
-set bump_file [open $top_out/bumps.csv]
-gets $bump_file
-while {[gets $bump_file line] >= 0} {
-    lassign [split $line ,] column row net layer x y
-    set color [expr {$net eq "VDD" ? "red" : "cyan"}]
-    gui::add_label $x $y [expr {$net eq "VDD" ? "+" : "o"}] center $color 16
+if {!$routed} {
+    set bump_file [open $top_out/bumps.csv]
+    gets $bump_file
+    while {[gets $bump_file line] >= 0} {
+        lassign [split $line ,] column row net layer x y
+        set color [expr {$net eq "VDD" ? "red" : "cyan"}]
+        gui::add_label $x $y [expr {$net eq "VDD" ? "+" : "o"}] center $color 16
+    }
+    close $bump_file
 }
-close $bump_file
 
 # ------------------------------------------------------------------------------
 # Areas and pin sides

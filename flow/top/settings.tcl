@@ -1,5 +1,5 @@
 # ==============================================================================
-# settings.tcl: top floorplan settings
+# settings.tcl: top layout settings by flow stage
 # ==============================================================================
 
 source flow/engine/settings.tcl
@@ -8,9 +8,15 @@ source flow/engine/settings.tcl
 # Inputs and outputs
 # ==============================================================================
 set top_netlist    [setting_from_env TOP_NETLIST build/barisal_lvd/synth/barisal_lvd.v]
-set top_sdc        [setting_from_env TOP_SDC ""]
+set top_sdc        [setting_from_env TOP_SDC constraints/barisal_lvd.func.sdc]
+set top_shift_sdc  [setting_from_env TOP_SHIFT_SDC constraints/barisal_lvd.shift.sdc]
 set top_out        [setting_from_env TOP_OUT build/barisal_lvd]
-set engine_lef     [setting_from_env ENGINE_LEF build/lvd_engine/lvd_engine.lef]
+set top_reports    $top_out/reports
+# The engine's views are copied here in one step, so that every stage of
+# the top reads the same abstract, timing and layout.
+set engine_views   [setting_from_env ENGINE_VIEWS $top_out/engine]
+set engine_lef     [setting_from_env ENGINE_LEF $engine_views/lvd_engine.lef]
+set engine_gds     [setting_from_env ENGINE_GDS $engine_views/lvd_engine.gds]
 set top_name       barisal_lvd
 set engine_master  lvd_engine
 
@@ -28,6 +34,8 @@ set top_x_step_um       0.432
 set top_y_step_um       2.160
 set engine_y_step_um    0.540
 set short_row_um        14.0
+set row_inset_um        0.54
+set keepout_layers      {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
 # ==============================================================================
 # Pins, as fractions of the edge from the south-west corner
@@ -51,7 +59,74 @@ set bump_pad_um         20.0
 set bump_layer          M9
 
 # ==============================================================================
+# Timing
+# ==============================================================================
+# Placement times the slow corner. The tree and later stages add the fast
+# corner for hold. Each corner reads the engine view of the same corner.
+set top_corners         {slow}
+set top_setup_margin_ps 10
+set top_hold_margin_ps  8
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+# Rails and the M5 and M6 straps serve the bay, the spine and the short
+# strips. M7 crosses the engines and lands on their M6 pins. M8 and M9 carry
+# power only and are as wide and dense as their rules allow.
+set top_rail_um            0.018
+set top_m5_width_um        0.12
+set top_m5_spacing_um      0.072
+set top_m5_pitch_um        5.4
+set top_m6_width_um        0.288
+set top_m6_spacing_um      0.096
+set top_m6_pitch_um        5.4
+set top_m7_width_um        0.6
+set top_m7_spacing_um      0.3
+set top_m7_pitch_um        1.8
+set top_mesh_width_um      2.0
+set top_mesh_pitch_um      6.0
+set pin_band_um            1.08
+set top_m67_cut_pitch      {0.34 0.08}
+set top_m89_cut_pitch      0.114
+
+# Feed points are taken on the straps under a 16 um window of each 20 um pad
+set bump_window_um         16.0
+set bump_rows_um           {-6.0 0.0 6.0}
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+set top_place_density   0.55
+set top_max_wire_um     120
+set top_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+# Chains 0 to 31 belong to the engines. The top adds two core_clk chains and
+# one pclk chain. tck flops and synchronizer first stages stay off chains.
+set top_scan_chains     {32 core_clk 33 core_clk 34 pclk}
+set top_scan_excluded   {tck}
+set top_sync_first      {*.stage\[0\]*}
+set top_scan_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set top_scan_en         scan_en
+set top_scan_en_tile_um 12.0
+set top_scan_en_leaf    BUFx4_ASAP7_75t_R
+set top_scan_en_trunk   BUFx12f_ASAP7_75t_R
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+set top_clock_root      BUFx16f_ASAP7_75t_R
+set top_clock_buffers   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set top_clock_skew_ps   30
+set top_clock_slew_ps   60
+
+# ==============================================================================
 # Routing
 # ==============================================================================
+# Signals stay on M7 and below, and M8 and M9 carry power only
 set top_signal_layers   M2-M7
-set keepout_layers      {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set top_bottom_layer    M2
+set top_top_layer       M7
+set top_adjustment      0.15

@@ -1,0 +1,107 @@
+# ==============================================================================
+# stream_gds.py: top GDS merged with the engine GDS
+# ==============================================================================
+
+import os
+import re
+import sys
+
+import klayout.db as db
+
+def_file, engine_lef, engine_gds, gds_file = sys.argv[1:5]
+design_name = "barisal_lvd"
+engine_name = "lvd_engine"
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+# ------------------------------------------------------------------------------
+# Technology and abstracts
+# ------------------------------------------------------------------------------
+# The technology's LEF list is relative to the DEF's folder, so every LEF is
+# named here with its full path.
+technology = db.Technology()
+technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lef_dir = os.path.join(platform_dir, "lef")
+options.lefdef_config.lef_files = [
+    os.path.join(lef_dir, name)
+    for name in (
+        "asap7_tech_1x_201209.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
+    )
+] + [os.path.abspath(engine_lef)]
+
+layout = db.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(design_name).cell_index()
+
+# ------------------------------------------------------------------------------
+# Cell layouts
+# ------------------------------------------------------------------------------
+# Cells that the DEF reader drew from LEF are emptied and filled again from
+# the kit's GDS. Vias stay as the DEF reader made them.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+for flavour in ("R", "L", "SL"):
+    layout.read(os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds"))
+
+# ------------------------------------------------------------------------------
+# Engine layout
+# ------------------------------------------------------------------------------
+# The engine's cells are taken over by name. A kit cell or via that the top
+# already holds is the same layout and is not copied twice. The SRAM macros
+# inside have no layout in the kit and stay empty.
+engine = db.Layout()
+engine.read(engine_gds)
+layers = {index: layout.layer(engine.get_info(index)) for index in engine.layer_indexes()}
+merged = set()
+
+
+def merge(source, target):
+    for index, target_layer in layers.items():
+        target.shapes(target_layer).insert(source.shapes(index))
+    for inst in source.each_inst():
+        child = engine.cell(inst.cell_index)
+        if layout.has_cell(child.name):
+            target_child = layout.cell(child.name)
+        else:
+            target_child = layout.create_cell(child.name)
+        if target_child.is_empty() and child.name not in merged:
+            merged.add(child.name)
+            merge(child, target_child)
+        array = inst.cell_inst.dup()
+        array.cell_index = target_child.cell_index()
+        target.insert(array)
+
+
+merged.add(engine_name)
+merge(engine.cell(engine_name), layout.cell(engine_name))
+
+final = db.Layout()
+final.dbu = layout.dbu
+top = final.create_cell(design_name)
+top.copy_tree(layout.cell(design_name))
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+black_boxes = re.compile(r"fake(ram|regfile).*")
+errors = 0
+for cell in final.each_cell():
+    if cell.is_empty() and not black_boxes.match(cell.name):
+        print(f"error: cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != design_name and cell.parent_cells() == 0:
+        print(f"error: cell {cell.name} is not placed")
+        errors += 1
+engines = sum(1 for inst in top.each_inst() if inst.cell.name == engine_name)
+if engines != 8:
+    print(f"error: {engines} engines placed, not 8")
+    errors += 1
+
+final.write(gds_file)
+print(f"wrote {gds_file}: {sum(1 for _ in final.each_cell())} cells, {engines} engines, {errors} errors")
+sys.exit(1 if errors else 0)
