@@ -42,8 +42,8 @@ its coverage.
                    of sixteen never uses engine 7.
    R5    serious   No limit bound the deadline or P, so a P = 4      ``bench_burst_ns`` at most 100,000 and           ``top:burst`` with the locked goals
                    build at 121 us and a P = 2 build signed off.     ``bench_list_acs`` from 4 to 8 in the limits
-   R6    serious   The plan's IR split (0.8% engine, 1.6% top)       The limits hold 0.8% and 1.6% at workload        engine and top IR runs at the sustained
-                   differed from a draft limit (0.6%, 1.8%).         power                                            K = 80 workload (not yet run)
+   R6    serious   The plan's IR split (0.8% engine, 1.6% top)       The limits hold 0.8% and 1.6% at workload        IR checks of the engine's run S3 (0.65%)
+                   differed from a draft limit (0.6%, 1.8%).         power                                            and the top's run TS6 (1.23%)
    R7    serious   A synchronized ``trst_n`` ends an access from     The TAP's flops take ``trst_n`` asynchronously   ``top:resets`` (TAP reset with tck
                    the first tck edge in Run-Test/Idle, and does     and are not scan flops                           stopped, IR access from the first edge)
                    nothing with tck stopped.
