@@ -189,7 +189,7 @@ $(ENGINE_DIR)/checks/placed.passed: $(STAMPS)/check-placed-engine.sha
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-$(ENGINE_DIR)/eqcheck/passed: $(STAMPS)/eqcheck-engine.sha
-	tools/eqcheck.sh $(ENGINE_DIR)/eqcheck $(ENGINE_DESIGN) $(ENGINE_DIR)/3_place.v $(ENGINE_DIR)/synth/stages \
-	    > $(ENGINE_DIR)/eqcheck.log 2>&1
+$(ENGINE_DIR)/equivalence/passed: $(STAMPS)/equivalence-engine.sha
+	tools/equivalence.sh $(ENGINE_DIR)/equivalence $(ENGINE_DESIGN) $(ENGINE_DIR)/3_place.v $(ENGINE_DIR)/synth/stages \
+	    > $(ENGINE_DIR)/equivalence.log 2>&1
 	touch $@

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# eqcheck.sh: proves a netlist equal to its RTL with eqcheck
+# equivalence.sh: proves a netlist equal to its RTL with eqcheck
 # ============================================================================
 
 set -euo pipefail
