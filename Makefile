@@ -95,7 +95,7 @@ INPUTS_route-top            := $(TOP_DIR)/5_1_grt.odb $(TOP_SDCS) $(TOP_COMMON_S
 INPUTS_finish-top           := $(TOP_DIR)/5_2_route.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/finish.tcl
 INPUTS_gds-top              := $(TOP_FINAL).def $(TOP_ENGINE)/lvd_engine.gds flow/top/stream_gds.py
 INPUTS_check-placed-engine  := $(ENGINE_DIR)/3_place.odb $(ENGINE_FUNC_SDC) tools/check_placed.tcl
-INPUTS_eqcheck-engine       := $(ENGINE_DIR)/3_place.v $(ENGINE_NETLIST) $(ENGINE_RTL) tools/eqcheck.sh
+INPUTS_equivalence-engine       := $(ENGINE_DIR)/3_place.v $(ENGINE_NETLIST) $(ENGINE_RTL) tools/equivalence.sh
 INPUTS_early-engine         := $(ENGINE_PLACED) $(ENGINE_DESIGN) $(wildcard constraints/lvd_engine.*.sdc) \
                                signoff/lvd_engine.toml signoff/lvd_engine.limits.toml
 INPUTS_early-top            := $(TOP_NETLIST) $(TOP_DESIGN) $(wildcard constraints/barisal_lvd.*.sdc) \
@@ -128,7 +128,7 @@ $(STAMPS)/route-top.sha:           $(TOP_DIR)/5_1_grt.odb
 $(STAMPS)/finish-top.sha:          $(TOP_DIR)/5_2_route.odb
 $(STAMPS)/gds-top.sha:             $(TOP_FINAL).def
 $(STAMPS)/check-placed-engine.sha: $(ENGINE_PLACED)
-$(STAMPS)/eqcheck-engine.sha:      $(ENGINE_PLACED) $(ENGINE_NETLIST)
+$(STAMPS)/equivalence-engine.sha:      $(ENGINE_PLACED) $(ENGINE_NETLIST)
 $(STAMPS)/early-engine.sha:        $(ENGINE_PLACED)
 $(STAMPS)/early-top.sha:           $(TOP_NETLIST)
 $(STAMPS)/cases-check.sha:         $(MODEL_BIN)
@@ -224,7 +224,7 @@ $(FLOW_DIR)/early/barisal_lvd.passed: $(STAMPS)/early-top.sha
 # ----------------------------------------------------------------------------
 .PHONY: all model cases-check lint sim-engine sim-top synth-engine synth-top outline-engine \
         floorplan-engine place-engine cts-engine grt-engine route-engine eco-engine gds-engine views-engine report-engine abstract-engine check-placed-engine \
-        floorplan-top check-floorplan pictures-engine pictures-top eqcheck-engine early sizing ci signoff signoff-engine \
+        floorplan-top check-floorplan pictures-engine pictures-top equivalence-engine early sizing ci signoff signoff-engine \
         signoff-top clean FORCE
 
 TOP_READY := $(wildcard rtl/top/barisal_lvd.sv)
@@ -232,7 +232,7 @@ TOP_BENCH := $(wildcard tb/barisal_lvd_tb.sv)
 
 all: model cases-check lint sim-engine $(if $(TOP_BENCH),sim-top) synth-engine \
      $(if $(TOP_READY),synth-top) outline-engine floorplan-engine place-engine report-engine \
-     check-placed-engine check-floorplan eqcheck-engine early
+     check-placed-engine check-floorplan equivalence-engine early
 
 model:               $(MODEL_BIN)
 cases-check:         $(MODEL_DIR)/cases-check.passed
@@ -262,7 +262,7 @@ route-top:           $(TOP_DIR)/5_2_route.odb
 finish-top:          $(TOP_FINAL).def
 gds-top:             $(TOP_FINAL).gds
 check-placed-engine: $(ENGINE_DIR)/checks/placed.passed
-eqcheck-engine:      $(ENGINE_DIR)/eqcheck/passed
+equivalence-engine:      $(ENGINE_DIR)/equivalence/passed
 early:               $(FLOW_DIR)/early/lvd_engine.passed $(if $(TOP_READY),$(FLOW_DIR)/early/barisal_lvd.passed)
 
 # Cell counts at both accepted LIST_ACS values
