@@ -14,15 +14,13 @@ each.
 
 .. table:: Clocks and resets
 
-   ===========  ===========  ========  ==================================
-   Clock        Period       Reset     Reset acts
-   ===========  ===========  ========  ==================================
-   ``core_clk`` 1.111 ns     ``rst_n`` synchronously, through a two-flop
-                                       synchronizer
-   ``pclk``     5.0 ns       presetn   synchronously, through a two-flop
-                                       synchronizer
-   ``tck``      40 ns        trst_n    asynchronously on the TAP's flops
-   ===========  ===========  ========  ==================================
+   ============  ========  ===========  =============================================
+   Clock         Period    Reset        Reset acts
+   ============  ========  ===========  =============================================
+   ``core_clk``  1.111 ns  ``rst_n``    synchronously, through a two-flop synchronizer
+   ``pclk``      5.0 ns    ``presetn``  synchronously, through a two-flop synchronizer
+   ``tck``       40 ns     ``trst_n``   asynchronously on the TAP's flops
+   ============  ========  ===========  =============================================
 
 ``rst_n`` and ``presetn`` must be held low for at least four cycles of their
 clock, with the clock running. ``trst_n`` acts with ``tck`` stopped.
