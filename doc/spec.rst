@@ -618,13 +618,15 @@ the bound of 2,220 (at P = 4, 3,973 against 4,140).
 
 Starting utilization is the standard-cell area of the synthesized netlist,
 with every flop counted as its scan flop, plus the taps and end caps and the
-twelve macros, over the core area. The first full synthesis gives
-3,679 um2 of cells, 97 um2 of taps and end caps and 5,382 um2 of macros, in
-all 9,158 um2, which needs a core of 17,279 um2 at 53%. The outline is
-131.328 x 131.760 um, which gives 52.9%. The width is a multiple of 0.432 um
-so that sites and M5 tracks line up with the top, and the height a multiple
-of 2.16 um (eight rows) so that the macro pins lie on M4 tracks. The outline
-is derived again from the netlist at RTL freeze.
+twelve macros, over the core area. The first full synthesis gave
+3,679 um2 of cells, 97 um2 of taps and end caps and 5,382 um2 of macros.
+The outline was derived again from the netlist of the frozen RTL, which
+gives 3,828 um2 of cells (5,571 flops as scan flops), 97 um2 of taps and end
+caps and 5,382 um2 of macros, in all 9,307 um2. That needs a core of
+17,560 um2 at 53%. The outline is 133.488 x 131.760 um, which gives 52.9%,
+and is fixed from here on. The width is a multiple of 0.432 um so that sites
+and M5 tracks line up with the top, and the height a multiple of 2.16 um
+(eight rows) so that the macro pins lie on M4 tracks.
 
 The spine edge is south in the engine's own frame, and every signal pin lies
 on it, grouped by interface with the clock pin at its middle. The three
@@ -638,10 +640,10 @@ region in front of its pins, because nothing below M6 can cross a macro.
 13.3 Top outline
 ----------------
 
-The top is a 2:1 rectangle of 620.352 x 311.040 um. The upper row holds a
+The top is a 2:1 rectangle of 628.992 x 315.360 um. The upper row holds a
 west bay for the input, APB, TAP and synchronizer logic, then engines 0 to 3
 in R0. The lower row holds engines 4, 5 and 6, the 45 x 45 um keep-out, then
 engine 7, all mirrored (MX) so that their pins face the spine. Channels
 between engines are 9.936 um wide, within the 10 um limit. A spine of about
-37 um between the rows carries the load bus, the result merge, the BIST and
+42 um between the rows carries the load bus, the result merge, the BIST and
 scan wiring and the ``core_clk`` trunk.

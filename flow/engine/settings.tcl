@@ -55,7 +55,7 @@ proc corner_liberty {corner} {
 # Floorplan
 # ==============================================================================
 # The outline is derived for 53% by outline.tcl and frozen with the RTL.
-set core_width_um           [setting_from_env ENGINE_WIDTH_UM  131.328]
+set core_width_um           [setting_from_env ENGINE_WIDTH_UM  133.488]
 set core_height_um          [setting_from_env ENGINE_HEIGHT_UM 131.760]
 set target_util_pct         53.0
 set util_tolerance_pct      1.0
