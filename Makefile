@@ -138,6 +138,8 @@ include tools/tools.mk
 # Own checks read the last netlist of the engine flow
 CHECK_ENGINE_NETLIST := $(ENGINE_FINAL).v
 $(ENGINE_FINAL).v: $(ENGINE_FINAL).def
+CHECK_TOP_NETLIST := $(TOP_FINAL).v
+$(TOP_FINAL).v: $(TOP_FINAL).def
 include tools/own_checks.mk
 
 # ----------------------------------------------------------------------------
@@ -222,7 +224,7 @@ $(FLOW_DIR)/early/barisal_lvd.passed: $(STAMPS)/early-top.sha
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: all model cases-check lint sim-engine sim-top synth-engine synth-top outline-engine \
+.PHONY: all engine top model cases-check lint sim-engine sim-top synth-engine synth-top outline-engine \
         floorplan-engine place-engine cts-engine grt-engine route-engine eco-engine gds-engine views-engine report-engine abstract-engine check-placed-engine \
         floorplan-top check-floorplan pictures-engine pictures-top equivalence-engine early sizing ci signoff signoff-engine \
         signoff-top clean FORCE
@@ -230,9 +232,16 @@ $(FLOW_DIR)/early/barisal_lvd.passed: $(STAMPS)/early-top.sha
 TOP_READY := $(wildcard rtl/top/barisal_lvd.sv)
 TOP_BENCH := $(wildcard tb/barisal_lvd_tb.sv)
 
-all: model cases-check lint sim-engine $(if $(TOP_BENCH),sim-top) synth-engine \
-     $(if $(TOP_READY),synth-top) outline-engine floorplan-engine place-engine report-engine \
-     check-placed-engine check-floorplan equivalence-engine early
+# The top reads the engine's views, and make learns which views exist when
+# it starts, so the top is built by a second make once the engine is done.
+all: model cases-check lint sim-engine $(if $(TOP_BENCH),sim-top) engine
+	$(MAKE) top
+
+engine: synth-engine outline-engine floorplan-engine place-engine report-engine check-placed-engine \
+        check-floorplan equivalence-engine gds-engine views-engine $(FLOW_DIR)/early/lvd_engine.passed
+
+top: synth-top gds-top $(if $(TOP_READY),$(FLOW_DIR)/early/barisal_lvd.passed)
+	@test -f $(ENGINE_VIEWS)/lvd_engine_slow.lib || { echo "top: the engine's views are missing"; false; }
 
 model:               $(MODEL_BIN)
 cases-check:         $(MODEL_DIR)/cases-check.passed
@@ -277,19 +286,44 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The engine is signed off whole before the top, which reads its views.
-signoff: signoff-engine signoff-top
+# The engine is signed off whole before the top, which reads its views. The
+# own checks and the IR maps follow both runs.
+signoff: all
+	status=0; \
+	$(MAKE) signoff-engine || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks own-checks-bad flat-timing-bad || status=1; \
+	$(MAKE) check-floorplan CHECK_PLACED_STAGE=3_place || status=1; \
+	$(MAKE) -k ir-maps || status=1; \
+	exit $$status
 
 # Each run keeps its own folder, and only one runs at a time on a machine.
 SIGNOFF_OUT ?= build/signoff
 
 signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL).gds $(ENGINE_VIEWS)/lvd_engine.lef
-	signoff run signoff/lvd_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvd_engine > $(ENGINE_DIR)/logs/signoff.log 2>&1
+	@mkdir -p $(ENGINE_DIR)/logs
+	signoff run signoff/lvd_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvd_engine > $(ENGINE_DIR)/logs/signoff.log 2>&1 \
+	    || { tail -5 $(ENGINE_DIR)/logs/signoff.log; false; }
 
-signoff-top: signoff-engine $(TOP_NETLIST) $(TOP_FINAL).gds
-	signoff run signoff/barisal_lvd.toml -j $(THREADS) --out $(SIGNOFF_OUT)/barisal_lvd > $(TOP_DIR)/logs/signoff.log 2>&1
+signoff-top: $(TOP_NETLIST) $(TOP_FINAL).gds
+	@mkdir -p $(TOP_DIR)/logs
+	signoff run signoff/barisal_lvd.toml -j $(THREADS) --out $(SIGNOFF_OUT)/barisal_lvd > $(TOP_DIR)/logs/signoff.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/logs/signoff.log; false; }
 
-.PHONY: engine-views-top grid-top place-top cts-top grt-top route-top finish-top gds-top
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# The engine's GDS, abstract, timing models, netlist, parasitics and
+# constraints, and the top's GDS, netlist, parasitics and constraints.
+HANDOFF_DIR := build/handoff
+
+handoff: $(ENGINE_VIEWS)/lvd_engine.lef $(ENGINE_FINAL).gds $(TOP_FINAL).gds $(TOP_FINAL).v
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/lvd_engine $(HANDOFF_DIR)/barisal_lvd
+	cp $(ENGINE_FINAL).gds $(filter-out %.views.sdc,$(wildcard $(ENGINE_VIEWS)/lvd_engine*.*)) $(HANDOFF_DIR)/lvd_engine/
+	cp $(addprefix $(TOP_FINAL),.gds .v .spef .sdc) $(HANDOFF_DIR)/barisal_lvd/
+	ls -l $(HANDOFF_DIR)/*
+
+.PHONY: handoff engine-views-top grid-top place-top cts-top grt-top route-top finish-top gds-top
 
 FORCE:
 
