@@ -59,9 +59,11 @@ INPUTS_lint-engine          := $(ENGINE_RTL) $(MACRO_MODELS) tb/models/icg_model
 INPUTS_lint-top             := $(TOP_RTL) $(MACRO_MODELS) tb/models/icg_model.sv
 INPUTS_sim-engine           := tools/bench_verdict.sh $(ENGINE_DESIGN) $(ENGINE_RTL) $(MACRO_MODELS) $(call design_bench,$(ENGINE_DESIGN)) $(TEST_CASES)
 INPUTS_sim-top              := tools/bench_verdict.sh $(TOP_DESIGN) $(TOP_RTL) $(MACRO_MODELS) $(call design_bench,$(TOP_DESIGN)) $(TEST_CASES)
-INPUTS_synth-engine         := $(ENGINE_DESIGN) $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl
-SETTINGS_synth-engine       := $(ENGINE_PARAMS)
-INPUTS_synth-top            := $(TOP_DESIGN) $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(ENGINE_LIBS)
+INPUTS_synth-engine         := $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl
+# Synthesis reads the design's top and RTL, not its bench
+SETTINGS_synth-engine       := $(ENGINE_PARAMS) $(shell $(PYTHON) scripts/design_query.py $(ENGINE_DESIGN) top)
+SETTINGS_synth-top          := $(shell $(PYTHON) scripts/design_query.py $(TOP_DESIGN) top)
+INPUTS_synth-top            := $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(ENGINE_LIBS)
 ENGINE_COMMON_SCRIPTS       := $(addprefix flow/engine/,settings.tcl read_design.tcl)
 INPUTS_outline-engine       := $(ENGINE_NETLIST) $(ENGINE_COMMON_SCRIPTS) $(addprefix flow/engine/,outline.tcl macros.tcl)
 INPUTS_floorplan-engine     := $(ENGINE_NETLIST) $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
