@@ -171,6 +171,11 @@ check-floorplan: $(ENGINE_PLACED)
 	CHECK_PLACED_DEF=$(ENGINE_DIR)/$(CHECK_PLACED_STAGE).def \
 	    openroad -exit scripts/check_floorplan.tcl
 
+# The top's outline, engines, channels, keep-out, bumps and pin edges, on the
+# final layout
+check-floorplan-top: $(TOP_FINAL).def
+	CHECK_LEVEL=top CHECK_TOP_DEF=$(TOP_FINAL).def openroad -exit scripts/check_floorplan.tcl
+
 PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(abspath $(2)) PICTURE_HEATMAP="$(3)" \
           openroad -gui -exit flow/engine/picture.tcl > $(ENGINE_DIR)/logs/$(notdir $(basename $(2))).log 2>&1
 
@@ -228,7 +233,7 @@ $(FLOW_DIR)/early/barisal_lvd.passed: $(STAMPS)/early-top.sha
 # ----------------------------------------------------------------------------
 .PHONY: all engine top model cases-check lint sim-engine sim-top synth-engine synth-top outline-engine \
         floorplan-engine place-engine cts-engine grt-engine route-engine eco-engine gds-engine views-engine report-engine abstract-engine check-placed-engine \
-        floorplan-top check-floorplan pictures-engine pictures-top equivalence-engine early sizing ci signoff signoff-engine \
+        floorplan-top check-floorplan check-floorplan-top pictures-engine pictures-top equivalence-engine early sizing ci signoff signoff-engine \
         signoff-top clean FORCE
 
 TOP_READY := $(wildcard rtl/top/barisal_lvd.sv)
@@ -296,6 +301,7 @@ signoff: all
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks own-checks-bad flat-timing-bad || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_STAGE=3_place || status=1; \
+	$(MAKE) check-floorplan-top || status=1; \
 	$(MAKE) -k ir-maps || status=1; \
 	exit $$status
 

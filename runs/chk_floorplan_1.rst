@@ -28,6 +28,17 @@ item, as it did on the unchanged layout.
    PASS  pin_layers             0 pins off M4 and M5
    check_floorplan: 1 failed
 
+The top's items were run on the final layout of run T8 and on a copy of
+its DEF in which ``u_engine_5`` is placed 1.728 um further west. The copy
+failed on the channel width and passed every other item, as the unchanged
+layout did.
+
+.. code-block:: text
+
+   FAIL  top_channels           widest plain channel 11.664 um, limit 10.0
+   PASS  keepout_cells          0 instances inside
+   check_floorplan: 1 failed
+
 3 Not checked
 =============
 
