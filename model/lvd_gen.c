@@ -780,6 +780,474 @@ static void gen_top_errors(lvd_rng *rng, record_list *list)
 }
 
 // ============================================================================
+// Top list file
+// ============================================================================
+
+// Released rank of the model's decode, or -1 for a CRC failure
+static int released_rank(const candidate *cand)
+{
+    uint32_t   words[LVD_K_MAX + 1];
+    lvd_result res;
+    lvd_stats  kept = lvd_stat;
+
+    engine_load(cand, 0, words);
+    lvd_engine_decode(words, cand->k + 1, &res);
+    lvd_stat = kept;
+    return res.pass ? (int)res.rank : -1;
+}
+
+// Candidates released at ranks 1 to 3, and CRC failures. Eight records in a
+// row share a kind, because the top loads its eight engines roughly in turn
+// and each engine must be given every kind, which the testbench checks. The
+// file draws from its own random state, because its place in the file table
+// may move when files are added before it.
+#define TOP_LISTS_ITEMS  96
+
+static void gen_top_lists(lvd_rng *table_rng, record_list *list)
+{
+    static const int plan[12] = { 1, 2, 3, -1, 1, 2, 3, 2, 1, -1, 3, 2 };
+    lvd_rng   rng = { 0x746f706c69737473ull };
+    candidate cand;
+
+    (void)table_rng;
+    for (int n = 0; n < TOP_LISTS_ITEMS; n++) {
+        int want = plan[(n / 8) % 12];
+
+        do {
+            int k     = LVD_K_MIN + (int)lvd_rand_below(&rng, 57);
+            int ecode = (int)lvd_rand_below(&rng, 4);
+            setup(&cand, k, ecode, random_mask(&rng));
+            make_noisy(&rng, &cand, random_sigma(&rng, k, ecode) * 3 / 4 + 256);
+        } while (released_rank(&cand) != want);
+        add_good(&rng, list, &cand, 0);
+    }
+}
+
+// ============================================================================
+// Decision probe for the directed engine files
+// ============================================================================
+
+// States written by each issue slot, units 0 to 7
+static const int slot_states[8][8] = {
+    {  0, 32,  1, 33,  2, 34,  4, 36 },
+    {  3, 35,  5, 37,  8, 40,  9, 41 },
+    {  6, 38, 10, 42, 16, 48, 17, 49 },
+    {  7, 39, 11, 43, 18, 50, 19, 51 },
+    { 12, 44, 13, 45, 20, 52, 21, 53 },
+    { 14, 46, 15, 47, 22, 54, 23, 55 },
+    { 24, 56, 25, 57, 26, 58, 27, 59 },
+    { 28, 60, 29, 61, 30, 62, 31, 63 }
+};
+
+static int slot_of_state(int state)
+{
+    for (int slot = 0; slot < 8; slot++) {
+        for (int unit = 0; unit < 8; unit++) {
+            if (slot_states[slot][unit] == state)
+                return slot;
+        }
+    }
+    return -1;
+}
+
+// A second decoder that only chooses candidates. It runs the passes of the
+// model from a best end state that the caller may impose, and keeps the
+// decisions and tracebacks that the model does not return. Every result in
+// a file still comes from lvd_engine_decode, and the generators stop when
+// the two decoders disagree.
+typedef struct {
+    int      k;
+    unsigned mask;
+    int      branch[LVD_K_MAX][LVD_STATES][2];
+    long     end_metric[LVD_STATES];
+    int      best;
+    uint8_t  decision[LVD_K_MAX][LVD_STATES];
+    uint8_t  margin[LVD_K_MAX][LVD_STATES];
+    uint8_t  key[LVD_K_MAX][LVD_STATES][LVD_LIST];
+    long     final_metric[LVD_LIST];
+    int      start;
+    int      start_state;
+    uint8_t  path[LVD_LIST][LVD_K_MAX];
+    int      released;
+} probe;
+
+static int probe_better(long x, long y)
+{
+    return (((x - y) & 1023) >> 9) & 1;
+}
+
+static unsigned probe_code(unsigned word)
+{
+    static const unsigned generators[3] = { 0133, 0171, 0165 };
+    static uint8_t table[128];
+    static int     ready;
+
+    if (!ready) {
+        for (unsigned w = 0; w < 128; w++) {
+            for (int n = 0; n < 3; n++) {
+                unsigned parity = 0;
+                for (unsigned bits = w & generators[n]; bits; bits >>= 1)
+                    parity ^= bits & 1;
+                table[w] |= (uint8_t)(parity << n);
+            }
+        }
+        ready = 1;
+    }
+    return table[word & 127];
+}
+
+static void probe_load(probe *p, const uint32_t *words)
+{
+    int shift = (words[0] >> 23) & 7;
+
+    p->mask = words[0] & 0xffff;
+    p->k    = (words[0] >> 16) & 0x7f;
+    for (int i = 0; i < p->k; i++) {
+        int position = lvd_interleave_position(i, p->k);
+        int soft[3];
+
+        for (int n = 0; n < 3; n++) {
+            int index = n * p->k + position;
+            int value = (int)((words[1 + index / 3] >> (10 * (index % 3))) & 0x3ff);
+            value = value >= 512 ? value - 1024 : value;
+            value = value >= 0 ? value >> shift : ~((~value) >> shift);
+            soft[n] = lvd_sat(value, -LVD_SOFT_LIMIT, LVD_SOFT_LIMIT);
+        }
+
+        for (unsigned target = 0; target < LVD_STATES; target++) {
+            for (unsigned x = 0; x < 2; x++) {
+                unsigned bits = probe_code(((target >> 5) << 6) | ((target & 31) * 2 + x));
+                int      metric = 0;
+                for (int n = 0; n < 3; n++) {
+                    if ((bits >> n) & 1)
+                        metric += soft[n] > 0 ? soft[n] : 0;
+                    else
+                        metric += soft[n] < 0 ? -soft[n] : 0;
+                }
+                p->branch[i][target][x] = metric;
+            }
+        }
+    }
+}
+
+static void probe_first_pass(probe *p)
+{
+    long metric[LVD_STATES] = { 0 };
+    long next[LVD_STATES];
+
+    for (int turn = 0; turn < 2; turn++) {
+        for (int i = 0; i < p->k; i++) {
+            for (unsigned target = 0; target < LVD_STATES; target++) {
+                unsigned low = (target & 31) * 2;
+                long     ma  = metric[low] + p->branch[i][target][0];
+                long     mb  = metric[low + 1] + p->branch[i][target][1];
+                int      x   = probe_better(mb, ma);
+                int      difference = (int)((ma - mb) & 1023);
+
+                if (difference >= 512)
+                    difference = 1024 - difference;
+                next[target] = x ? mb : ma;
+                if (turn == 1) {
+                    p->decision[i][target] = (uint8_t)x;
+                    p->margin[i][target] = (uint8_t)(difference < LVD_MARGIN_LIMIT
+                                                     ? difference : LVD_MARGIN_LIMIT);
+                }
+            }
+            memcpy(metric, next, sizeof metric);
+        }
+    }
+
+    p->best = 0;
+    for (int s = 0; s < LVD_STATES; s++) {
+        p->end_metric[s] = metric[s];
+        if (probe_better(metric[s], metric[p->best]))
+            p->best = s;
+    }
+}
+
+static void probe_start(probe *p, int best)
+{
+    int sigma[LVD_K_MAX + 1];
+    int mu[LVD_K_MAX];
+    int best_reliability = -1;
+
+    sigma[p->k] = best;
+    for (int i = p->k - 1; i >= 0; i--) {
+        mu[i] = p->margin[i][sigma[i + 1]];
+        sigma[i] = (sigma[i + 1] & 31) * 2 + p->decision[i][sigma[i + 1]];
+    }
+
+    for (int step = 0; step < p->k; step++) {
+        int reliability = LVD_MARGIN_LIMIT;
+        for (int n = 0; n < 6; n++) {
+            if (mu[(step + n) % p->k] < reliability)
+                reliability = mu[(step + n) % p->k];
+        }
+        if (reliability > best_reliability) {
+            best_reliability = reliability;
+            p->start = step;
+        }
+    }
+    p->start_state = sigma[p->start];
+}
+
+static void probe_list_pass(probe *p)
+{
+    long lists[LVD_STATES][LVD_LIST];
+    long next_lists[LVD_STATES][LVD_LIST];
+    int  counts[LVD_STATES] = { 0 };
+    int  next_counts[LVD_STATES];
+
+    lists[p->start_state][0] = 0;
+    counts[p->start_state] = 1;
+
+    for (int t = 0; t < p->k; t++) {
+        int i = (p->start + t) % p->k;
+
+        // Merge of the two predecessor lists by metric, then x, then r
+        for (unsigned target = 0; target < LVD_STATES; target++) {
+            unsigned low     = (target & 31) * 2;
+            int      head[2] = { 0, 0 };
+            int      count   = 0;
+
+            while (count < LVD_LIST && (head[0] < counts[low] || head[1] < counts[low + 1])) {
+                long metric[2] = { 0, 0 };
+                int  take;
+
+                for (int x = 0; x < 2; x++) {
+                    if (head[x] < counts[low + x])
+                        metric[x] = lists[low + x][head[x]] + p->branch[i][target][x];
+                }
+                if (head[0] >= counts[low])
+                    take = 1;
+                else if (head[1] >= counts[low + 1])
+                    take = 0;
+                else
+                    take = probe_better(metric[1], metric[0]);
+
+                next_lists[target][count] = metric[take];
+                p->key[i][target][count] = (uint8_t)(take * 4 + head[take]);
+                head[take]++;
+                count++;
+            }
+            next_counts[target] = count;
+        }
+        memcpy(lists, next_lists, sizeof lists);
+        memcpy(counts, next_counts, sizeof counts);
+    }
+
+    for (int rank = 0; rank < LVD_LIST; rank++)
+        p->final_metric[rank] = lists[p->start_state][rank];
+}
+
+static void probe_tracebacks(probe *p)
+{
+    p->released = -1;
+    for (int first = 0; first < LVD_LIST; first++) {
+        int state = p->start_state;
+        int rank  = first;
+
+        for (int t = p->k - 1; t >= 0; t--) {
+            int i   = (p->start + t) % p->k;
+            int key = p->key[i][state][rank];
+            p->path[first][i] = (uint8_t)(state >> 5);
+            state = (state & 31) * 2 + (key >> 2);
+            rank  = key & 3;
+        }
+        if (p->released < 0 && lvd_crc_matches(p->path[first], p->k, p->mask))
+            p->released = first;
+    }
+}
+
+// A negative best takes the specified best end state
+static void probe_decode(probe *p, const uint32_t *words, int best)
+{
+    probe_load(p, words);
+    probe_first_pass(p);
+    probe_start(p, best < 0 ? p->best : best);
+    probe_list_pass(p);
+    probe_tracebacks(p);
+}
+
+static void probe_result(const probe *p, unsigned tag, lvd_result *res)
+{
+    int shown = p->released < 0 ? 0 : p->released;
+
+    memset(res, 0, sizeof *res);
+    res->tag = tag;
+    res->k   = (unsigned)p->k;
+    for (int n = 0; n < p->k - 16; n++)
+        res->info |= (uint64_t)p->path[shown][n] << n;
+    if (p->released >= 0) {
+        res->pass = 1;
+        res->rank = (unsigned)p->released;
+        res->dist = (unsigned)((p->final_metric[p->released] - p->final_metric[0]) & 1023);
+    }
+}
+
+static int same_word(const lvd_result *a, const lvd_result *b)
+{
+    lvd_word left, right;
+
+    lvd_result_word(a, &left);
+    lvd_result_word(b, &right);
+    return memcmp(left.w, right.w, sizeof left.w) == 0;
+}
+
+// Adds the candidate after checking the probe against the model
+static void add_probed(vector_file *file, const candidate *cand, const probe *p)
+{
+    uint32_t   words[LVD_K_MAX + 1];
+    lvd_result res, mine;
+    lvd_stats  kept = lvd_stat;
+    unsigned   tag = (unsigned)(file->items % 64);
+
+    engine_load(cand, tag, words);
+    lvd_engine_decode(words, cand->k + 1, &res);
+    lvd_stat = kept;
+    probe_result(p, tag, &mine);
+    if (!same_word(&res, &mine)) {
+        fprintf(stderr, "lvd_model: probe and model decode item %ld apart\n",
+                file->items);
+        exit(2);
+    }
+    add_engine(file, cand);
+}
+
+// ============================================================================
+// Directed engine files
+// ============================================================================
+
+// Clean and strong, with the last six bits set through the mask so that
+// they spell the given state
+static void make_strong_ending(lvd_rng *rng, candidate *cand, int state)
+{
+    uint8_t  c[LVD_K_MAX];
+    uint8_t  sent[LVD_E_MAX];
+    int      info_bits = cand->k - 16;
+    unsigned crc;
+
+    cand->info = 0;
+    for (int n = 0; n < info_bits; n++) {
+        c[n] = (uint8_t)(lvd_rand(rng) & 1);
+        cand->info |= (uint64_t)c[n] << n;
+    }
+
+    // c_{K-1-b} = p_{15-b} XOR m_{15-b}, and m_{15-b} is mask bit b
+    crc = lvd_crc16(c, info_bits);
+    cand->sent_mask &= 0xffc0;
+    for (int b = 0; b < 6; b++)
+        cand->sent_mask |= (((crc >> b) ^ ((unsigned)state >> (5 - b))) & 1) << b;
+    cand->mask = cand->sent_mask;
+
+    lvd_attach_crc(c, cand->k, cand->sent_mask);
+    lvd_rate_match(c, cand->k, cand->e, sent);
+    for (int j = 0; j < cand->e; j++) {
+        int magnitude = 20 + (int)lvd_rand_below(rng, 12);
+        cand->llr[j] = sent[j] ? -magnitude : magnitude;
+    }
+}
+
+// The mask that a path's own parity bits match
+static unsigned path_mask(const uint8_t *path, int k)
+{
+    unsigned parity = 0;
+
+    for (int n = 0; n < 16; n++)
+        parity |= (unsigned)path[k - 16 + n] << (15 - n);
+    return (lvd_crc16(path, k - 16) ^ parity) & 0xffff;
+}
+
+// Every start state released at ranks 1, 2 and 3, so that the tracebacks
+// read the decisions of every rank in both rows of a step. A clean strong
+// candidate starts at step 0 in the state of its last six bits, and the
+// descriptor carries the mask of the wanted rank's path, which only that
+// path matches.
+static void gen_eng_rows(lvd_rng *table_rng, vector_file *file)
+{
+    static probe p;
+    lvd_rng   rng = { 0x656e67726f777300ull };
+    candidate cand;
+
+    (void)table_rng;
+    for (int state = 0; state < LVD_STATES; state++) {
+        uint32_t words[LVD_K_MAX + 1];
+        int      usable;
+
+        do {
+            int k = LVD_K_MIN + (int)lvd_rand_below(&rng, 25);
+            setup(&cand, k, 1 + (int)lvd_rand_below(&rng, 3), random_mask(&rng));
+            make_strong_ending(&rng, &cand, state);
+            engine_load(&cand, 0, words);
+            probe_decode(&p, words, -1);
+
+            usable = p.start == 0 && p.start_state == state && p.released == 0;
+            for (int rank = 1; rank < LVD_LIST && usable; rank++) {
+                unsigned mask = path_mask(p.path[rank], cand.k);
+                for (int lower = 0; lower < rank; lower++)
+                    usable &= !lvd_crc_matches(p.path[lower], cand.k, mask);
+            }
+        } while (!usable);
+
+        for (int rank = 1; rank < LVD_LIST; rank++) {
+            cand.mask = path_mask(p.path[rank], cand.k);
+            engine_load(&cand, 0, words);
+            probe_decode(&p, words, -1);
+            add_probed(file, &cand, &p);
+        }
+    }
+}
+
+// Candidates whose best end state ties with a state one or two above it in
+// another issue slot, where a decode from that state gives another result.
+// Only the lowest-number rule then gives the expected word. LLRs of -1, 0
+// and 1 give such ties often.
+#define BEST_ITEMS  24
+
+static void gen_eng_best(lvd_rng *table_rng, vector_file *file)
+{
+    static probe   p, other;
+    static uint8_t used[LVD_STATES][LVD_STATES];
+    lvd_rng   rng = { 0x656e676265737400ull };
+    candidate cand;
+    int       kept = 0;
+
+    (void)table_rng;
+    while (kept < BEST_ITEMS) {
+        uint32_t words[LVD_K_MAX + 1];
+        int      k     = LVD_K_MIN + (int)lvd_rand_below(&rng, 57);
+        int      ecode = (int)lvd_rand_below(&rng, 4);
+        int      best;
+        int      chosen = -1;
+
+        setup(&cand, k, ecode, random_mask(&rng));
+        for (int j = 0; j < cand.e; j++)
+            cand.llr[j] = (int)lvd_rand_below(&rng, 3) - 1;
+        engine_load(&cand, 0, words);
+        probe_decode(&p, words, -1);
+        best = p.best;
+
+        for (int tied = best + 1; tied <= best + 2 && tied < LVD_STATES && chosen < 0; tied++) {
+            lvd_result first, second;
+            if (((p.end_metric[tied] - p.end_metric[best]) & 1023) != 0
+                || slot_of_state(tied) == slot_of_state(best) || used[best][tied])
+                continue;
+            probe_decode(&other, words, tied);
+            probe_result(&p, 0, &first);
+            probe_result(&other, 0, &second);
+            if (!same_word(&first, &second))
+                chosen = tied;
+        }
+        if (chosen < 0)
+            continue;
+
+        used[best][chosen] = 1;
+        add_probed(file, &cand, &p);
+        kept++;
+    }
+}
+
+// ============================================================================
 // File table
 // ============================================================================
 
@@ -802,7 +1270,10 @@ static const file_spec file_table[] = {
     { "top_random",   NULL,             gen_top_random   },
     { "top_k24",      NULL,             gen_top_k24      },
     { "top_errors",   NULL,             gen_top_errors   },
-    { "eng_lists",    gen_eng_lists,    NULL             }
+    { "eng_lists",    gen_eng_lists,    NULL             },
+    { "top_lists",    NULL,             gen_top_lists    },
+    { "eng_rows",     gen_eng_rows,     NULL             },
+    { "eng_best",     gen_eng_best,     NULL             }
 };
 
 #define FILE_COUNT ((int)(sizeof file_table / sizeof file_table[0]))
