@@ -31,7 +31,9 @@
       "+test=lists",
       "+test=reset",
       "+test=bist",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=decisions",
+      "+test=faults +fault_fakeram7_256x32_bridge +fault_fakeram_256x128_couple +fault_fakeregfile_32x46_couple"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,6 +26,16 @@ module lvd_engine_tb;
     // the single-port soft buffer, so no full run can end sooner than this.
     localparam int BIST_MIN_CYCLES  = 2560;
 
+    // Flags of the faults run, which bridges two bits of the soft buffer and
+    // couples a cell of word 1 to the top word in the survivor macros and
+    // the metric banks. The bridge shows only under the checkerboard,
+    // because the solid background writes every bit of a word alike. A
+    // coupled victim is set by the last write to word 1, after the march has
+    // passed the top word, so only a final read element that reaches the top
+    // word catches it.
+    localparam logic [11:0] FAULT_FLAGS_SOLID   = 12'hffe;
+    localparam logic [11:0] FAULT_FLAGS_CHECKER = 12'hfff;
+
     localparam int BIST_IDLE        = 0;
     localparam int BIST_RUNNING     = 1;
     localparam int BIST_ENDING      = 2;
@@ -158,6 +168,11 @@ module lvd_engine_tb;
     int           bist_flags_from;
     logic         last_bist_done;
     int           bist_runs;
+    logic [11:0]  flags_solid;
+    logic [11:0]  flags_checker;
+    logic [11:0]  fail_expected;
+    logic [11:0]  fail_held;
+    bit           fail_cleared;
 
     // ========================================================================
     // Utilities
@@ -382,6 +397,7 @@ module lvd_engine_tb;
         bist_end_cycle = cycle;
         bist_length = cycle - bist_floor;
         bist_phase = BIST_ENDING;
+        fail_held = bist_fail;
         if (!bist_aborted && bist_length < BIST_MIN_CYCLES)
             fail(current_candidate(),
                  $sformatf("BIST ended %0d cycles after its start or the last result, a full run needs %0d",
@@ -389,11 +405,26 @@ module lvd_engine_tb;
     endtask
 
     task automatic check_bist(input bit settled);
-        if (bist_flags_armed && cycle >= bist_flags_from && bist_fail !== 12'h000)
-            fail(-1, $sformatf("bist_fail %03h", bist_fail));
         if (!settled) begin
             last_bist_done = 1'b0;
             return;
+        end
+
+        // A start clears the fail flags, a run raises only the expected ones,
+        // and they hold from the end of the run to the next start
+        if (bist_flags_armed && cycle >= bist_flags_from) begin
+            if (bist_phase != BIST_RUNNING) begin
+                if (bist_fail !== fail_held)
+                    fail(-1, $sformatf("bist_fail %03h changed from %03h after the run ended",
+                                       bist_fail, fail_held));
+            end else if (!fail_cleared) begin
+                if (bist_fail === 12'h000)
+                    fail_cleared = 1'b1;
+                else if ((bist_fail & ~(fail_held | fail_expected)) !== 12'h000)
+                    fail(-1, $sformatf("bist_fail %03h, expected flags %03h", bist_fail, fail_expected));
+            end else if ((bist_fail & ~fail_expected) !== 12'h000) begin
+                fail(-1, $sformatf("bist_fail %03h, expected flags %03h", bist_fail, fail_expected));
+            end
         end
         if (bist_done === 1'b1 && last_bist_done === 1'b1)
             fail(-1, "bist_done high for two cycles");
@@ -414,6 +445,11 @@ module lvd_engine_tb;
                 if (bist_done === 1'b1) begin
                     if (!bist_busy_seen)
                         fail(-1, "bist_done before bist_busy rose");
+                    if (!bist_aborted && !fail_cleared)
+                        fail(-1, "bist_fail of the previous run not cleared by the start");
+                    if (!bist_aborted && bist_fail !== fail_expected)
+                        fail(-1, $sformatf("bist_fail %03h at the end of the run, expected %03h",
+                                           bist_fail, fail_expected));
                     bist_done_count++;
                     end_bist_run();
                 end else if (bist_busy !== 1'b1) begin
@@ -466,6 +502,7 @@ module lvd_engine_tb;
         ready_wait = 0;
         bist_request = 1'b0;
         bist_phase = BIST_IDLE;
+        fail_held = 12'h000;
     endtask
 
     task automatic accept_load_word();
@@ -595,6 +632,8 @@ module lvd_engine_tb;
             bist_aborted = 1'b0;
             bist_done_count = 0;
             bist_runs++;
+            fail_expected = bist_request_mode ? flags_checker : flags_solid;
+            fail_cleared = 1'b0;
             if (!bist_flags_armed) begin
                 bist_flags_armed = 1'b1;
                 bist_flags_from = cycle + BUSY_DELAY;
@@ -897,6 +936,39 @@ module lvd_engine_tb;
         wait_drained();
     endtask
 
+    task automatic check_fault(input string plusarg);
+        if (!$test$plusargs(plusarg))
+            fail(-1, {"the faults run lacks +", plusarg});
+    endtask
+
+    task automatic test_faults();
+        check_fault("fault_fakeram7_256x32_bridge");
+        check_fault("fault_fakeram_256x128_couple");
+        check_fault("fault_fakeregfile_32x46_couple");
+        flags_solid = FAULT_FLAGS_SOLID;
+        flags_checker = FAULT_FLAGS_CHECKER;
+        run_cycles(20);
+
+        // Checkerboard first, so that the solid run must clear flag 0
+        start_bist(1'b1);
+        wait_bist_end();
+        $display("BIST checkerboard background: flags %03h after %0d cycles", fail_held, bist_length);
+        run_cycles(200);
+        start_bist(1'b0);
+        wait_bist_end();
+        $display("BIST solid background: flags %03h after %0d cycles", fail_held, bist_length);
+        run_cycles(200);
+
+        // Abort, then a full run that reports the same flags
+        start_bist(1'b1);
+        run_cycles(600);
+        abort_bist();
+        run_cycles(40);
+        start_bist(1'b1);
+        wait_bist_end();
+        run_cycles(40);
+    endtask
+
     // ========================================================================
     // Main sequence
     // ========================================================================
@@ -954,6 +1026,11 @@ module lvd_engine_tb;
         bist_flags_from = 0;
         last_bist_done = 1'b0;
         bist_runs = 0;
+        flags_solid = 12'h000;
+        flags_checker = 12'h000;
+        fail_expected = 12'h000;
+        fail_held = 12'h000;
+        fail_cleared = 1'b0;
         candidate_count = 0;
         next_candidate = 0;
 
@@ -975,9 +1052,14 @@ module lvd_engine_tb;
             end
             "ties":         test_stream("tests/cases/eng_ties.hex");
             "lists":        test_stream("tests/cases/eng_lists.hex");
+            "decisions": begin
+                test_stream("tests/cases/eng_rows.hex");
+                test_stream("tests/cases/eng_best.hex");
+            end
             "reset":        test_reset();
             "bist":         test_bist();
             "backpressure": test_backpressure();
+            "faults":       test_faults();
             default:        fail(-1, {"unknown test ", test_name});
         endcase
 
