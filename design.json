@@ -40,7 +40,8 @@
       "+test=resets",
       "+test=apb",
       "+test=bist",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=lists"
     ]
   },
   "spec": "doc/spec.rst",

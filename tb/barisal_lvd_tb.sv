@@ -19,6 +19,8 @@ module barisal_lvd_tb;
     localparam int  TAG_LIMIT      = 63;
     localparam real PCLK_PERIOD    = 5.0;
     localparam real TCK_PERIOD     = 40.0;
+    localparam real TRANSFER_SLACK = 24.0;
+    localparam int  PAST_END       = 24;
 
     localparam logic [11:0] ADDR_ID         = 12'h000;
     localparam logic [11:0] ADDR_CTRL       = 12'h004;
@@ -944,6 +946,27 @@ module barisal_lvd_tb;
             report_error($sformatf("instruction %b: bypass shifted %h out for %h in", code, captured[32:0], pattern[31:0]));
     endtask
 
+    // IEEE 1149.1 shifts tdi in at the far end of the selected register, so
+    // the bits that follow the register's own length are the tdi bits of the
+    // same scan. BIST_CTRL is left holding a zero mask, which starts nothing.
+    task automatic check_dr_length(input logic [3:0] code, input int length);
+        logic [127:0] pattern;
+        logic [127:0] captured;
+
+        pattern = {$urandom, $urandom, $urandom, $urandom};
+        if (code == IR_BIST_CTRL)
+            pattern[PAST_END +: 9] = 9'd0;
+        tap_load_ir(code);
+        tap_scan(1'b0, length + PAST_END, pattern, captured);
+        if (captured[length +: PAST_END] !== pattern[PAST_END-1:0])
+            report_error($sformatf("instruction %b: the %0d bits after bit %0d read %h, not the tdi bits %h",
+                                   code, PAST_END, length - 1, captured[length +: PAST_END], pattern[PAST_END-1:0]));
+        if (code == IR_BIST_CTRL) begin
+            bist_ctrl_written = 9'd0;
+            bist_ctrl_known   = 1'b1;
+        end
+    endtask
+
     task automatic check_tap_paths();
         logic [127:0] captured;
         logic         sample;
@@ -1134,6 +1157,52 @@ module barisal_lvd_tb;
                                        context_name, candidate_record[serial], candidate_engine[serial], allowed));
     endfunction
 
+    // The accumulators are free again once a candidate's K + 1 words have
+    // gone to an engine, which takes up to 1.6 (K + 1) cycles into an engine
+    // that is decoding. While fewer than sixteen earlier candidates are
+    // outstanding a slot is free for it, so the next candidate, offered at
+    // once and with no gaps, must be taken within that time, its own beats,
+    // a split at each pass over 3K-1 and a fixed pipeline latency.
+    task automatic check_transfer_times(input int first_serial, input int last_serial);
+        real worst;
+        int  checked;
+
+        worst   = -1.0e9;
+        checked = 0;
+        for (int serial = first_serial; serial + 1 < last_serial; serial++) begin
+            automatic int  next   = serial + 1;
+            automatic int  k      = int'(vectors[record_start[candidate_record[serial]]][86:80]);
+            automatic int  k_next = int'(vectors[record_start[candidate_record[next]]][86:80]);
+            automatic int  beats  = record_beats[candidate_record[next]];
+            automatic int  held   = 0;
+            automatic real from_ns;
+            automatic real cycles;
+            automatic real bound;
+
+            for (int earlier = first_serial; earlier < serial; earlier++)
+                if (!candidate_done[earlier] || candidate_result_ns[earlier] > candidate_last_ns[serial])
+                    held++;
+            if (held >= 2 * ENGINES)
+                continue;
+            from_ns = (candidate_offer_ns[next] > candidate_last_ns[serial]) ? candidate_offer_ns[next]
+                                                                               : candidate_last_ns[serial];
+            cycles  = (candidate_last_ns[next] - from_ns) / core_period;
+            bound   = beats + (8 * beats) / (3 * k_next) + 1 + 1.6 * (k + 1) + TRANSFER_SLACK;
+            checked++;
+            if (cycles - bound > worst)
+                worst = cycles - bound;
+            if (cycles > bound + 0.5)
+                report_error($sformatf("record %0d (K = %0d, %0d beats) taken in %0d cycles after record %0d (K = %0d), bound %0d",
+                                       candidate_record[next], k_next, beats, $rtoi(cycles),
+                                       candidate_record[serial], k, $rtoi(bound)));
+        end
+        if (checked == 0)
+            report_error("no transfer into a free slot to check");
+        else
+            $display("[%0.3f ns] %0d transfers checked, the slowest %0.1f cycles within its bound",
+                     $realtime, checked, -worst);
+    endtask
+
     // ========================================================================
     // Runs
     // ========================================================================
@@ -1156,6 +1225,7 @@ module barisal_lvd_tb;
         wait_drain(40000);
         final_quiet(300);
         report_interval("k80_cycles", 0, candidate_count, 240.0 * 64.0 / list_acs + 300.0);
+        check_transfer_times(0, candidate_count);
         check_counters();
     endtask
 
@@ -1185,6 +1255,7 @@ module barisal_lvd_tb;
         $display("FIGURE burst_ns %0d", $rtoi($ceil(burst_ns)));
         if (burst_ns > 100000.0)
             report_error($sformatf("burst took %0.0f ns, deadline 100000 ns", burst_ns));
+        check_transfer_times(0, candidate_count);
         final_quiet(300);
     endtask
 
@@ -1234,6 +1305,7 @@ module barisal_lvd_tb;
         wait_drain(40000);
         final_quiet(300);
         report_interval("k24_cycles", 0, candidate_count, 3.0 * 24.0 * 64.0 / list_acs + 300.0);
+        check_transfer_times(0, candidate_count);
         used = engines_used(0, (candidate_count < 16) ? candidate_count : 16);
         if (used !== 8'hFF)
             report_error($sformatf("the first sixteen candidates used engines %b only", used));
@@ -1262,6 +1334,46 @@ module barisal_lvd_tb;
         wait_stream(1000000);
         wait_drain(60000);
         final_quiet(300);
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // List ranks on every engine
+    // ------------------------------------------------------------------------
+
+    // Every engine must have released each rank and failed a CRC, or the
+    // file no longer reaches the list logic of that engine.
+    task automatic check_list_reach(input int first_serial, input int last_serial);
+        int reached [ENGINES][4];
+
+        for (int engine = 0; engine < ENGINES; engine++)
+            for (int kind = 0; kind < 4; kind++)
+                reached[engine][kind] = 0;
+        for (int serial = first_serial; serial < last_serial; serial++) begin
+            automatic logic [95:0] expected = record_expected[candidate_record[serial]];
+            automatic int          engine   = candidate_engine[serial];
+            if (candidate_done[serial] && engine >= 0 && !(expected[70] && expected[72:71] == 2'd0))
+                reached[engine][expected[70] ? int'(expected[72:71]) : 0]++;
+        end
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            $display("[%0.3f ns] engine %0d: %0d failures, ranks 1 to 3 released %0d, %0d, %0d times",
+                     $realtime, engine, reached[engine][0], reached[engine][1], reached[engine][2],
+                     reached[engine][3]);
+            for (int kind = 0; kind < 4; kind++)
+                if (reached[engine][kind] == 0)
+                    report_error($sformatf("engine %0d was given no %s", engine,
+                                           kind == 0 ? "CRC failure" : $sformatf("rank-%0d release", kind)));
+        end
+    endtask
+
+    task automatic run_lists();
+        load_vectors("top_lists.hex", record_limit(0));
+        start_stream(0, record_count);
+        wait_stream(1000000);
+        wait_drain(40000);
+        final_quiet(300);
+        check_transfer_times(0, candidate_count);
+        check_list_reach(0, candidate_count);
         check_counters();
     endtask
 
@@ -1617,6 +1729,9 @@ module barisal_lvd_tb;
         tap_enter_idle();
         check_idcode(1'b0);
         check_idcode(1'b1);
+        check_dr_length(IR_IDCODE, 32);
+        check_dr_length(IR_BIST_CTRL, 9);
+        check_dr_length(IR_BIST_STATUS, 98);
         for (int code = 0; code < 16; code++)
             if (code != IR_IDCODE && code != IR_BIST_CTRL && code != IR_BIST_STATUS)
                 check_bypass(4'(code));
@@ -1777,6 +1892,7 @@ module barisal_lvd_tb;
             "apb":          watchdog_ns = 120000.0;
             "resets":       watchdog_ns = 150000.0;
             "backpressure": watchdog_ns = 150000.0;
+            "lists":        watchdog_ns = 100000.0;
             "workload":     watchdog_ns = 200000.0;
             "random":       watchdog_ns = 200000.0;
             "burst":        watchdog_ns = 250000.0;
@@ -1796,6 +1912,7 @@ module barisal_lvd_tb;
             "apb":          run_apb();
             "bist":         run_bist();
             "backpressure": run_backpressure();
+            "lists":        run_lists();
             default:        report_error($sformatf("unknown test %s", test_name));
         endcase
 
