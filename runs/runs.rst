@@ -63,6 +63,9 @@ and R9 is the flow's own on extracted wires. Runs R4 and R10 went through a
 whole sign-off run (S1 and S3), whose figures the table gives for them. The
 hold figure of R4 is the shift mode's, and all other modes met hold there.
 The sign-off run S2 of run R9 was stopped after its IR drop check failed.
+Run R11 repeats run R10's flow on the outline derived at RTL freeze, from
+its own synthesis and placement, and its figures are those of sign-off runs
+S4 and S5.
 
 The table gives each run with the stage it reached, the worst and total
 setup slack, the worst hold slack, the gcell edges short of tracks after the
@@ -83,6 +86,7 @@ last global route, the router's violations and the cell area.
    R8   R7 with M5 straps at 2.7 um                    global route  -0.070    --        -0.003    537       --     --         eng_route_2_signoff.rst
    R9   R7 with three strap pairs over each bank       sign-off S2   +0.098    0.000     +0.012    24        0      --         eng_route_2_signoff.rst
    R10  R9, survivor clock buffers under the macro     sign-off S3   +0.126    0.000     +0.012    103       0      4,321.8    eng_route_2_signoff.rst
+   R11  R10 at the frozen outline, 133.488 um wide    sign-off S5   +0.147    0.000     +0.012    12        0      4,314.3    freeze_1_signoff.rst
    ===  =============================================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 Run R8 stopped at the global route, which ended with overflow. A global
@@ -99,7 +103,7 @@ the power grid, scan, placement, the three clock trees, timing repair at SS
 and FF in the functional and shift modes, the routes and the fill. Slack at
 the global route is on estimated wires, and that of run T5 on the flow's own
 extraction. The figures of runs T4, T6 and T7 are those of the top's
-sign-off runs TS1, TS4 and TS6, on extracted wires, with the engines timed
+sign-off runs TS1, TS4 and TS6, and those of run T8 of runs TS8 and TS9, on extracted wires, with the engines timed
 by their Liberty views. Run TS2, on run T5, was stopped once run T6
 replaced it, and run TS3 checked the layout and timing of run T6 alone. The
 area is that of the top's own cells, without fill and taps.
@@ -120,6 +124,7 @@ last global route, the router's violations and the cell area.
    T5   T4, M7 to M9 straps twice as dense     fill          +0.089    0.000     +0.009    0         0      --         top_grid_1_mesh.rst
    T6   T5, M7 at 1 um, M8 and M9 at 2 um      sign-off TS4  +0.104    0.000     +0.010    0         0      3,894.7    top_signoff_1.rst
    T7   T6, M7 pairs of 0.6 um every 1.8 um    sign-off TS6  +0.099    0.000     +0.010    0         0      3,904.0    top_grid_1_mesh.rst
+   T8   T7 on the views of run R11             sign-off TS9  +0.065    0.000     +0.006    0         0      3,968.6    freeze_1_signoff.rst
    ===  =====================================  ============  ========  ========  ========  ========  =====  =========  =========================
 
 Runs T2 and T3 were stopped in the detailed route, whose count is that of
