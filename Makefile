@@ -300,6 +300,7 @@ signoff: all
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks own-checks-bad flat-timing-bad || status=1; \
+	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_STAGE=3_place || status=1; \
 	$(MAKE) check-floorplan-top || status=1; \
 	$(MAKE) -k ir-maps || status=1; \
@@ -356,3 +357,5 @@ $(foreach design,$(IR_DESIGNS),$(eval $(call ir_map_rule,$(design),VSS,0)))
 
 .PHONY: ir-maps
 ir-maps: $(IR_MAPS)
+
+include tools/mutant_proofs.mk
