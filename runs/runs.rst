@@ -86,7 +86,7 @@ last global route, the router's violations and the cell area.
    R8   R7 with M5 straps at 2.7 um                    global route  -0.070    --        -0.003    537       --     --         eng_route_2_signoff.rst
    R9   R7 with three strap pairs over each bank       sign-off S2   +0.098    0.000     +0.012    24        0      --         eng_route_2_signoff.rst
    R10  R9, survivor clock buffers under the macro     sign-off S3   +0.126    0.000     +0.012    103       0      4,321.8    eng_route_2_signoff.rst
-   R11  R10 at the frozen outline, 133.488 um wide    sign-off S5   +0.147    0.000     +0.012    12        0      4,314.3    freeze_1_signoff.rst
+   R11  R10 at the frozen outline, 133.488 um wide     sign-off S5   +0.147    0.000     +0.012    12        0      4,314.3    freeze_1_signoff.rst
    ===  =============================================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 Run R8 stopped at the global route, which ended with overflow. A global
