@@ -140,3 +140,37 @@ call.
    SLVT share                  3.5% at most, limit 35%
    Top floorplan               channels 9.936 um, no cell or bump in the keep-out
    ==========================  ================================================
+
+5 Own proofs of the top's survivors
+===================================
+
+The mutants check of run TS9 did not try its proof that a survivor changes
+no output, because the top is too large for it. The project's own proofs
+stand in: each survivor is one patch of the RTL, and the mutated copy is
+proved against the original from a reset of four cycles, with the scan
+enable and clock-gate test inputs held at 0 and the SRAM macros compared at
+their pins. Each runs at the smallest level that holds the change and all
+that it reaches.
+
+.. table:: Own proofs of the survivors of run TS9
+
+   ======  ===========  ==========  ==========  =======
+   Mutant  Level        Expected    Found       Time
+   ======  ===========  ==========  ==========  =======
+   0       lvd_engine   equal       different   7 s
+   8       top_tap      equal       equal       1 s
+   10      eng_mbist    equal       equal       5 s
+   15      barisal_lvd  equal       undecided   1,368 s
+   17      lvd_engine   equal       different   908 s
+   18      top_derate   equal       equal       13 s
+   26      top_merge    different   different   1 s
+   ======  ===========  ==========  ==========  =======
+
+Mutant 0 gives the register-file macros clock edges while their clock
+enable is low, and mutant 17 flips their BIST write data while the write
+enable is low, after the register-file march has ended and the RAM march
+still runs. Both differ at macro pins, and no proof covers the engine's
+ports for them. Mutant 15 ran out of its budget at the top, and top_bist
+alone is no proof, because its engine mode output changes and only the
+engines can hide that. Mutant 26 is found different, as it should be,
+which shows that the proof can fail.
