@@ -106,3 +106,11 @@ max    = 8.0
 [[goal]]
 figure = "bench_burst_ns"
 max    = 100000.0
+
+# ==============================================================================
+# Outline, fixed at RTL freeze: 628.992 x 315.360 um, a 2:1 rectangle
+# ==============================================================================
+[[goal]]
+figure = "die_area_um2"
+min    = 198358.0
+max    = 198360.0

@@ -46,3 +46,11 @@ max    = 0.0
 figure = "bench_list_acs"
 min    = 4.0
 max    = 8.0
+
+# ==============================================================================
+# Outline, fixed at RTL freeze: 133.488 x 131.760 um, 53% starting utilization
+# ==============================================================================
+[[goal]]
+figure = "die_area_um2"
+min    = 17588.0
+max    = 17589.0
