@@ -25,6 +25,11 @@ each.
 ``rst_n`` and ``presetn`` must be held low for at least four cycles of their
 clock, with the clock running. ``trst_n`` acts with ``tck`` stopped.
 
+The engine's own ``rst_n`` (Section 3) must be held low for at least two
+cycles of ``core_clk``. The engine registers it once more, so after a
+single-cycle pulse ``ld_ready`` can still be high at the edge that ends the
+reset, and the word transferred at that edge is discarded.
+
 1.1 Core reset alone
 --------------------
 
