@@ -15,6 +15,7 @@ module lvd_engine_tb;
     localparam int MAX_CANDIDATES   = 4096;
     localparam int MAX_FAILURES     = 10;
     localparam int RESET_CYCLES     = 6;
+    localparam int SHORTEST_RESET   = 2;
     localparam int BUSY_DELAY       = 4;
     localparam int READY_WAIT_LIMIT = 8;
     localparam int STALL_LIMIT      = 12000;
@@ -855,13 +856,47 @@ module lvd_engine_tb;
         apply_reset(RESET_CYCLES, 1, 100);
         wait_drained();
 
-        // Two resets close together, the shortest allowed first
+        // Two resets close together, four cycles first
         queue_candidates(1);
         wait_loaded(1);
         apply_reset(4, 0, 100);
         run_cycles(3);
         apply_reset(RESET_CYCLES, 2, 100);
         wait_drained();
+
+        // Shortest reset, idle engine, candidates offered at release
+        run_cycles(10);
+        apply_reset(SHORTEST_RESET, 2, 100);
+        wait_drained();
+
+        // Shortest reset while a result waits on res_ready
+        ready_percent = 0;
+        queue_candidates(1);
+        wait_loaded(1);
+        limit = cycle + WAIT_LIMIT;
+        while (res_valid !== 1'b1 && cycle < limit)
+            tick();
+        if (res_valid !== 1'b1)
+            fail(current_candidate(), "no result waiting when the shortest reset starts");
+        apply_reset(SHORTEST_RESET, 1, 100);
+        wait_drained();
+
+        // Shortest reset while a BIST waits behind a decoding candidate
+        queue_candidates(1);
+        wait_loaded(1);
+        start_bist(1'b0);
+        run_cycles(50);
+        apply_reset(SHORTEST_RESET, 0, 100);
+        run_cycles(200);
+
+        // Shortest reset during a BIST run, then a full run
+        start_bist(1'b1);
+        run_cycles(1200);
+        apply_reset(SHORTEST_RESET, 1, 100);
+        wait_drained();
+        start_bist(1'b0);
+        wait_bist_end();
+        $display("BIST after the shortest reset: %0d cycles", bist_length);
 
         // Traffic after the last reset
         queue_candidates(3);
