@@ -647,3 +647,109 @@ engine 7, all mirrored (MX) so that their pins face the spine. Channels
 between engines are 9.936 um wide, within the 10 um limit. A spine of about
 42 um between the rows carries the load bus, the result merge, the BIST and
 scan wiring and the ``core_clk`` trunk.
+
+13.4 Top size
+-------------
+
+The top was planned at 11,000 cells of its own logic. Its netlist of run
+TS9 synthesizes to 18,295 cells, so the plan is corrected to 18,300
+synthesized cells and about 27,700 placed cells, taps and fill aside. The
+engines are hard blocks and are not counted here.
+
+Both tables below were made by ``scripts/cell_units.py``, which reads pin
+directions from the kit's cell LEF files and the engine's abstract, and
+counts each cell under the first component of its instance name. Synthesis
+names flops and clock gates after their unit but leaves most logic
+unnamed. An unnamed cell is counted with the one unit whose named cells it
+feeds, else with the one unit that feeds it, and as shared when neither is
+single. The column Unnamed gives how many of a row's cells were placed by
+that rule. Buffers include inverters.
+
+The first table was made from the synthesized netlist of run TS9
+(``build/barisal_lvd/synth/barisal_lvd.v``).
+
+.. table:: Top cells by unit, synthesized netlist of run TS9
+
+   ==============  =====  ===========  =======  ======  ======  =======
+   Unit            Flops  Clock gates  Buffers   Logic   Total  Unnamed
+   ==============  =====  ===========  =======  ======  ======  =======
+   ``u_llr_in``      434            0      330     804   1,568    1,134
+   ``u_derate``    2,964            8      638   5,918   9,528    6,556
+   ``u_dispatch``    337            0      254     706   1,297      960
+   ``u_result``      936            0      496   1,646   3,078    2,142
+   ``u_apb``         314            4      291     521   1,130      812
+   ``u_reset``         6            0        5       0      11        5
+   ``u_tap``         121            0       30     246     397      276
+   ``u_bist``        485            2      240     547   1,274      787
+   shared              0            0        4       8      12       12
+   total           5,597           14    2,288  10,396  18,295   12,684
+   ==============  =====  ===========  =======  ======  ======  =======
+
+The second table was made from the final netlist of run TS9
+(``build/barisal_lvd/final/barisal_lvd.v``). The units keep their size
+through the layout. The rows below them are the cells that the layout flow
+inserts under its own names: 9,336 buffers, of which repair and hold
+buffers are nine in ten, then the taps, end caps, fill and decaps. Scan
+adds only the enable tree, because each of the 5,371 ``core_clk`` and
+``pclk`` flops is swapped for its scan flop in place.
+
+.. table:: Top cells by unit, final netlist of run TS9
+
+   =================  =====  ===========  =======  ======  =============  =======  =======
+   Unit               Flops  Clock gates  Buffers   Logic  Taps and fill    Total  Unnamed
+   =================  =====  ===========  =======  ======  =============  =======  =======
+   ``u_llr_in``         434            0      330     805              0    1,569    1,135
+   ``u_derate``       2,964            8      648   5,923              0    9,543    6,571
+   ``u_dispatch``       337            0      253     706              0    1,296      959
+   ``u_result``         936            0      487   1,646              0    3,069    2,133
+   ``u_apb``            314            4      292     519              0    1,129      811
+   ``u_reset``            6            0        5       0              0       11        5
+   ``u_tap``            121            0       30     260              0      411      276
+   ``u_bist``           485            2      240     562              0    1,289      787
+   shared                 0            0        1       8              0        9        9
+   clock trees            0            0      435       0              0      435        0
+   scan enable tree       0            0      109       0              0      109        0
+   port buffers           0            0      252       0              0      252        0
+   repair buffers         0            0    5,386       0              0    5,386        0
+   hold buffers           0            0    3,154       0              0    3,154        0
+   taps and end caps      0            0        0       0          4,838    4,838        0
+   fill and decaps        0            0        0       0        131,175  131,175        0
+   total              5,597           14   11,622  10,429        136,013  163,675   12,686
+   =================  =====  ===========  =======  ======  =============  =======  =======
+
+Most of the difference from the plan is storage that the RTL holds on
+purpose. ``u_derate`` holds the 240 accumulators of 10 bits in flops with
+their read multiplexers, 9,500 cells, since the top holds no SRAM. The
+units below also hold registers beyond their function, and each is kept for
+the reason given.
+
+.. table:: Registers held beyond the function
+
+   ==============  ===========================================  =====  ============================================
+   Unit            Registers                                    Flops  Reason
+   ==============  ===========================================  =====  ============================================
+   ``u_llr_in``    two-entry slices at the port (83 bits), on   398    the port slice meets the 445 ps input budget
+                   the decoded beat (98 bits) and on error             and drives ``llr_ready`` from a flop, and
+                   results (15 bits)                                   the second entry keeps the stream at full
+                                                                       rate behind that registered ready
+   ``u_derate``    output queue of four soft words              136    a word is issued only while the queue has
+                                                                       room for every word in flight, so the read
+                                                                       pipeline never stalls
+   ``u_dispatch``  a two-entry load slice in each engine        310    each spine segment is a flop-to-flop path of
+                   column                                              one column pitch, and an engine's
+                                                                       ``ld_ready`` only enables these flops
+   ``u_result``    seven registered two-input merges before     828    the merge tree and the error slices keep
+                   the output register, and four two-entry             every spine segment to one column pitch on
+                   error slices                                        the way to the east edge
+   ``u_bist``      the 96 fail flags four times: at the         389    the port register keeps the path from the
+                   engines' ports, per run, in the status              engines flop to flop, the run copy holds
+                   shadow and in the TAP's status copy                 each engine's flags when it ends, the shadow
+                                                                       is held stable while ``tck`` captures it,
+                                                                       and the TAP copy stays readable after the
+                                                                       run
+   ``u_apb``       the 80-bit status word twice, as shadow and  160    the handshake needs a shadow that is stable
+                   as ``pclk`` copy                                    while the far side captures it
+   ==============  ===========================================  =====  ============================================
+
+The locked sign-off limits keep their setting of 22,000 cells, which is
+twice the old plan. Run TS9 passed its size check with this netlist.
