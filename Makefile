@@ -82,7 +82,7 @@ INPUTS_gds-engine           := $(ENGINE_FINAL).def flow/engine/stream_gds.py
 INPUTS_views-engine         := $(ENGINE_FINAL).odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) flow/engine/views.tcl
 INPUTS_report-engine        := $(ENGINE_PLACED) $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) flow/engine/report.tcl
 INPUTS_abstract-engine      := $(ENGINE_PLACED) $(ENGINE_COMMON_SCRIPTS) flow/engine/abstract.tcl
-INPUTS_engine-views-top     := $(ENGINE_VIEWS)/lvd_engine.lef $(wildcard $(ENGINE_VIEWS)/lvd_engine_*.lib) \
+INPUTS_engine-views-top     := $(ENGINE_VIEWS)/lvd_engine.lef $(wildcard $(ENGINE_VIEWS)/lvd_engine_*.lib) $(ENGINE_VIEWS)/lvd_engine.v \
                                $(ENGINE_FINAL).gds flow/top/engine_abstract.py
 TOP_COMMON_SCRIPTS          := flow/engine/settings.tcl $(addprefix flow/top/,settings.tcl read_design.tcl)
 TOP_SDCS                    := $(TOP_FUNC_SDC) constraints/barisal_lvd.shift.sdc
@@ -90,7 +90,8 @@ INPUTS_floorplan-top        := $(TOP_NETLIST) $(TOP_ENGINE)/lvd_engine.lef flow/
                                flow/top/settings.tcl flow/top/floorplan.tcl
 INPUTS_grid-top             := $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON_SCRIPTS) flow/top/pdn.tcl
 INPUTS_place-top            := $(TOP_DIR)/2_grid.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) \
-                               $(addprefix flow/top/,place.tcl scan_swap.tcl scan_stitch.tcl scan_enable_tree.tcl)
+                               $(addprefix flow/top/,place.tcl scan_swap.tcl scan_stitch.tcl scan_enable_tree.tcl) \
+                               $(TOP_ENGINE)/lvd_engine.v
 INPUTS_cts-top              := $(TOP_DIR)/3_place.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/cts.tcl
 INPUTS_grt-top              := $(TOP_DIR)/4_cts.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/global_route.tcl
 INPUTS_route-top            := $(TOP_DIR)/5_1_grt.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/detail_route.tcl
@@ -200,7 +201,7 @@ pictures-top: $(TOP_DIR)/2_floorplan.odb $(TOP_FINAL).def
 # the abstract's obstructions held to the engine outline.
 $(TOP_ENGINE)/lvd_engine.lef: $(STAMPS)/engine-views-top.sha
 	@rm -rf $(TOP_ENGINE) && mkdir -p $(TOP_ENGINE)
-	cp $(ENGINE_VIEWS)/lvd_engine_*.lib $(ENGINE_FINAL).gds $(TOP_ENGINE)/
+	cp $(ENGINE_VIEWS)/lvd_engine_*.lib $(ENGINE_VIEWS)/lvd_engine.v $(ENGINE_FINAL).gds $(TOP_ENGINE)/
 	$(PYTHON_EXE) flow/top/engine_abstract.py $(ENGINE_VIEWS)/lvd_engine.lef $(TOP_ENGINE)/lvd_engine.gds $@
 
 $(TOP_FINAL).gds: $(STAMPS)/gds-top.sha
@@ -308,13 +309,25 @@ signoff: all
 
 # Each run keeps its own folder, and only one runs at a time on a machine.
 SIGNOFF_OUT ?= build/signoff
+# The top's sign-off reads the bump feed points from a committed copy of the
+# list that the grid stage writes, and stops while the two differ.
+BUMP_SOURCES := signoff/barisal_lvd.bumps.toml
+
+bump-sources: $(TOP_DIR)/2_grid.odb
+	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/bump_sources.toml $(BUMP_SOURCES) --write
+
+bump-sources-check: $(TOP_DIR)/2_grid.odb
+	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/bump_sources.toml $(BUMP_SOURCES)
+
+.PHONY: bump-sources bump-sources-check
+
 
 signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL).gds $(ENGINE_VIEWS)/lvd_engine.lef
 	@mkdir -p $(ENGINE_DIR)/logs
 	signoff run signoff/lvd_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvd_engine > $(ENGINE_DIR)/logs/signoff.log 2>&1 \
 	    || { tail -5 $(ENGINE_DIR)/logs/signoff.log; false; }
 
-signoff-top: $(TOP_NETLIST) $(TOP_FINAL).gds
+signoff-top: $(TOP_NETLIST) $(TOP_FINAL).gds bump-sources-check
 	@mkdir -p $(TOP_DIR)/logs
 	signoff run signoff/barisal_lvd.toml -j $(THREADS) --out $(SIGNOFF_OUT)/barisal_lvd > $(TOP_DIR)/logs/signoff.log 2>&1 \
 	    || { tail -5 $(TOP_DIR)/logs/signoff.log; false; }

@@ -144,6 +144,10 @@ if {$level eq "top"} {
         if {$net ne [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]} {
             lappend pads_inside "$column,$row wrong net"
         }
+        set die [$block getDieArea]
+        if {$x - $half < [$die xMin] || $x + $half > [$die xMax] || $y - $half < [$die yMin] || $y + $half > [$die yMax]} {
+            lappend pads_inside "$column,$row off the outline"
+        }
     }
     close $bump_file
     verdict keepout_bumps [expr {$bumps > 0 && $pads_inside eq {}}] \

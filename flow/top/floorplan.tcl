@@ -155,13 +155,15 @@ place_pins -hor_layers $top_pin_layer -ver_layers M5 \
 # Bumps
 # ------------------------------------------------------------------------------
 # VDD where the column and row indices sum to an even number, VSS elsewhere.
-# A bump whose landing pad overlaps the keep-out belongs to the sensor.
+# A bump feeds the block only where its whole landing pad lies on the
+# outline, so the column whose pad crosses the east edge is not counted. A
+# bump whose pad overlaps the keep-out belongs to the sensor.
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set half_pad [expr {$bump_pad_um / 2.0}]
 set bumps {}
 set dropped {}
-for {set column 0} {$bump_origin_um + $column * $bump_pitch_um < $die_w} {incr column} {
-    for {set row 0} {$bump_origin_um + $row * $bump_pitch_um < $die_h} {incr row} {
+for {set column 0} {$bump_origin_um + $column * $bump_pitch_um + $half_pad <= $die_w} {incr column} {
+    for {set row 0} {$bump_origin_um + $row * $bump_pitch_um + $half_pad <= $die_h} {incr row} {
         set x [expr {$bump_origin_um + $column * $bump_pitch_um}]
         set y [expr {$bump_origin_um + $row * $bump_pitch_um}]
         set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
