@@ -10,62 +10,450 @@ barisal-lvd integration notes
 =======
 
 barisal-lvd is delivered as one hard macro, ``barisal_lvd``, that contains
-eight copies of the hard partition ``lvd_engine``. The hand-off views of both
-levels are built by ``make`` from this repository (GDS, LEF abstract,
-Liberty at SS, TT and FF, netlist, SPEF and SDC).
+eight copies of the hard partition ``lvd_engine`` and the shared logic
+between them. It takes LLRs from the demapper on its west edge and returns
+decoded results on its east edge. Ports, registers and transfer rules are
+given in *barisal-lvd interface specification*.
 
-2 Connections
+``make handoff`` writes the hand-off views to ``build/handoff``. For the top
+these are its GDS, netlist, parasitics and constraints. For the engine they
+are its GDS, LEF abstract, netlist, parasitics, constraints and Liberty at
+SS, TT and FF. No abstract or timing model of ``barisal_lvd`` itself is
+built, so the chip times the block from its netlist and parasitics with the
+engine's Liberty views.
+
+Unless a table names another source, the figures in these notes come from
+the engine's sign-off run S5 of layout R11 and the top's sign-off run TS9 of
+layout T8. Both runs are recorded in *Runs R11 and T8: both levels
+rebuilt at the frozen outline*. Each figure is given once, here, and will be
+brought up to date after the next clean run.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+Block coordinates have their origin at the south-west corner of the die.
+The outline and the positions of the engines are fixed. The table below
+gives the main dimensions.
+
+.. table:: Outline
+
+   ==================================  ====================================
+   Item                                Value
+   ==================================  ====================================
+   Die                                 628.992 x 315.360 um (198,359 um2)
+   Standard-cell rows                  0.54 um inside the south and north
+                                       edges
+   Engine (``lvd_engine``)             133.488 x 131.760 um
+   Spine between the engine rows       y = 136.620 to 178.740 um
+   Channels between engines            9.936 um
+   Keep-out                            (440.478, 48.384) to
+                                       (485.514, 93.366) um, on every
+                                       layer from M1 to M9
+   Signal routing                      M2 to M7
+   Power routing                       M8 and M9, and straps on M5 to M7
+   ==================================  ====================================
+
+The upper row holds the west bay (input, APB, TAP and synchronizer logic)
+and engines 0 to 3 in R0. The lower row holds engines 4 to 6, the keep-out
+and engine 7, mirrored (MX) so that their pins face the spine. The table
+below gives the lower-left corner of each engine.
+
+.. table:: Engine placement
+
+   ==============  ==========  ==========  ======
+   Instance        x (um)      y (um)      Orient
+   ==============  ==========  ==========  ======
+   ``u_engine_0``  60.048      178.740     R0
+   ``u_engine_1``  203.472     178.740     R0
+   ``u_engine_2``  346.896     178.740     R0
+   ``u_engine_3``  490.320     178.740     R0
+   ``u_engine_4``  15.120      4.860       MX
+   ``u_engine_5``  158.544     4.860       MX
+   ``u_engine_6``  301.968     4.860       MX
+   ``u_engine_7``  490.320     4.860       MX
+   ==============  ==========  ==========  ======
+
+The keep-out is reserved for the chip's thermal sensor and process monitor.
+The block places no cell and routes no wire in it, and its rows and straps
+stop short of it. The block uses M2 to M7 for signals and a supply mesh on
+M8 and M9 over the rest of its outline, so no chip wire may cross it.
+
+2.2 Pins
+--------
+
+Every signal pin is on M4, on the west or the east edge, with at least two
+M4 tracks (0.096 um) between pins. The north and south edges carry no pins.
+The pin script holds each group to a window of its edge, and the table
+below gives that window and the span where the pins of run TS9 lie,
+measured from the south-west corner.
+
+.. table:: Pin map
+
+   ======  =====  =====================================================  ====  ===============  ===============
+   Group   Edge   Ports                                                  Pins  Window (um)      Placed (um)
+   ======  =====  =====================================================  ====  ===============  ===============
+   scan    west   ``scan_en``, ``scan_in[34:0]``, ``scan_out[34:0]``     71    75.69 - 138.76   75.708 - 138.684
+   clock   west   ``core_clk``, ``rst_n``                                2     145.07 - 170.29  152.700 - 169.596
+   LLR     west   ``llr_valid``, ``llr_ready``, ``llr_last``,            83    176.60 - 245.98  176.604 - 184.476
+                  ``llr_data[47:0]``, ``llr_desc[31:0]``
+   APB     west   ``pclk``, ``presetn`` and the APB4 ports               90    252.29 - 299.59  252.348 - 299.580
+   TAP     west   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``         5     302.75 - 312.21  302.844 - 303.228
+   result  east   ``res_valid``, ``res_ready``, ``res_data[95:0]``       98    94.61 - 220.75   164.412 - 173.724
+   ======  =====  =====================================================  ====  ===============  ===============
+
+The demapper must sit beside the west edge, because the LLR input budget of
+Section 4 leaves it 445 ps of the 1,111 ps period. The DCI parser takes
+results on the east edge.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+``core_clk``, ``pclk`` and ``tck`` are asynchronous to each other and enter
+on the west edge. Each drives its own clock tree inside the block. The
+table below gives the mean insertion delay from the pin to the block's own
+registers in run TS9, which Section 4 refers to. The engines' registers are
+reached through the engines' own trees.
+
+.. table:: Clocks and insertion delay, run TS9
+
+   ============  ========  ===========  ===========  ===========
+   Clock         Period    SS (ns)      TT (ns)      FF (ns)
+   ============  ========  ===========  ===========  ===========
+   ``core_clk``  1.111 ns  0.596        0.433        0.340
+   ``pclk``      5 ns      0.122        0.085        0.065
+   ``tck``       40 ns     0.421        0.311        0.246
+   ============  ========  ===========  ===========  ===========
+
+3.2 Reset of each domain
+------------------------
+
+Each clock domain has its own reset, and each can be reset while the others
+run. ``rst_n`` and ``presetn`` enter as data of two-flop synchronizers, so
+they act only while their clock runs. ``trst_n`` clears the TAP's flops
+asynchronously and also works with ``tck`` stopped. The table below gives
+the sequence of each reset alone.
+
+.. table:: Reset sequences
+
+   ===========  ===============================  ===============================  =================================
+   Reset        Hold                             Effect                           Release
+   ===========  ===============================  ===============================  =================================
+   ``rst_n``    low for at least four            from the third ``core_clk``      ``llr_ready`` stays low for at
+                ``core_clk`` cycles, clock       edge after the fall, every       least two cycles after the
+                running                          candidate is dropped, results    synchronized reset ends, and
+                                                 not yet taken are lost,          until the core holds its copy of
+                                                 ``llr_ready`` and ``res_valid``  CTRL, within four ``pclk`` and
+                                                 are low, the counters clear and  four ``core_clk`` cycles. A
+                                                 a running BIST ends with its     running ``pclk`` and a released
+                                                 abort flag set                   ``presetn`` are needed for that
+                                                                                  copy.
+   ``presetn``  low for at least four ``pclk``   from the third ``pclk`` edge     ``pready`` rises two cycles
+                cycles, clock running            after the fall, ``pready`` is    after the synchronized reset
+                                                 low and CTRL returns to its      ends. The core takes up the new
+                                                 default. Candidates in flight    CTRL within four ``pclk`` and
+                                                 complete.                        four ``core_clk`` cycles.
+   ``trst_n``   low, with or without ``tck``     the TAP goes to                  the first three ``tck`` cycles
+                                                 Test-Logic-Reset with IDCODE     only take up the BIST status
+                                                 selected, the BIST status copy   handshake. Decoding goes on
+                                                 clears, and a running BIST is    throughout.
+                                                 aborted once ``core_clk`` runs
+   ===========  ===============================  ===============================  =================================
+
+A core reset leaves the APB registers and the TAP as they are. Five ``tck``
+cycles with ``tms`` high reset the TAP state as ``trst_n`` does, but keep
+the BIST_CTRL value. A candidate cut by a core reset gives no result, and
+the first beat accepted after the reset is taken as a first beat. The
+demapper must therefore share ``rst_n`` with the block and restart its
+transfer with a first beat. At power-up all three resets can be held
+together, with ``core_clk`` and ``pclk`` running for the four cycles.
+
+4 Port timing
 =============
 
-2.1 LLR source
---------------
+Input and output delays are counted from the clock edge as it arrives at
+the block's registers, taken as the mean insertion delay of Section 3.1.
+The chip's clock at a block pin must therefore lead the edge that its
+budget assumes by that insertion delay, for example by 0.596 ns for
+``core_clk`` at SS. Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the
+constraints. Setup uncertainty is 33 ps, hold uncertainty 8 ps, and cells
+and wires are derated by 5% early and late.
 
-The demapper drives the LLR stream from the west edge and must sit beside
-the block, because the input budget leaves it 445 ps of the 1,111 ps period.
-It must be reset by the same ``rst_n`` as the block. After a core reset the
-block takes the first beat it accepts as a first beat with a descriptor, so
-the demapper must drop a candidate that the reset cut and start again with a
-first beat.
+In the functional mode ``scan_en`` is held at 0. The table below gives the
+budget outside the block for each group of ports, as maximum and minimum
+delay.
 
-2.2 Result sink
----------------
+.. table:: Port budgets, functional mode
 
-The DCI parser takes results on the east edge with 611 ps of the period
-outside the block. Results of different engines leave in completion order,
-and the tag in each result identifies its candidate.
-
-2.3 Test access
----------------
+   =====================================  ========  ==============  ==============  ========
+   Ports                                  Clock     Input (ps)      Output (ps)     Load
+   =====================================  ========  ==============  ==============  ========
+   ``llr_valid``, ``llr_data``,           core_clk  445 / 0         --              --
+   ``llr_desc``, ``llr_last``
+   ``llr_ready``                          core_clk  --              445 / 0         4 fF
+   ``res_ready``                          core_clk  611 / 0         --              --
+   ``res_valid``, ``res_data``            core_clk  --              611 / 0         10 fF
+   APB4 inputs                            pclk      2,500 / 0       --              --
+   ``prdata``, ``pready``, ``pslverr``    pclk      --              2,500 / 0       4 fF
+   ``tms``, ``tdi``, ``trst_n``           tck       20,000 / 0      --              --
+   ``tdo``                                tck       --              20,000 / 0      4 fF
+   ``rst_n``                              --        1,111 to the    --              --
+                                                    synchronizer,
+                                                    no hold
+   ``presetn``                            --        5,000 to the    --              --
+                                                    synchronizer,
+                                                    no hold
+   ``scan_in``, ``scan_out``              --        1,111, no hold  1,111, no hold  4 fF
+   =====================================  ========  ==============  ==============  ========
 
 ``tdo`` is launched on the rising edge of ``tck``, so that the 20 ns output
-budget holds at 25 MHz. The chip's TAP network must retime it to the falling
-edge at the chip pin, as IEEE 1149.1 requires there. ``trst_n`` resets the
-TAP asynchronously and works with ``tck`` stopped.
+budget holds at 25 MHz. The chip's TAP network must retime it to the
+falling edge at the chip pin, as IEEE 1149.1 requires there. ``trst_n`` is
+timed for recovery and removal against ``tck``. The paths between the three
+clocks pass synchronizers or held words, and are only bounded to 1,111 ps
+of wire.
 
-The 35 scan chains run from ``scan_in`` to ``scan_out``. Chains 0 to 31
-belong to the engines (chain 4e + c is chain c of engine e), chains 32 and 33
-to the top's ``core_clk`` flops and chain 34 to its ``pclk`` flops. The TAP's
-own flops are on no chain.
+In the shift mode every clock runs at 10 ns and ``scan_en`` is held at 1.
+Every port has a budget of 4,000 ps in and out, against the clock of its
+domain. ``scan_in`` and ``scan_out`` are timed against both ``core_clk`` and
+``pclk``, because chain 34 shifts on ``pclk`` and the others on
+``core_clk``.
 
-2.4 Clocks and resets
----------------------
+The block meets these budgets with the slack below, on extracted wires with
+the engines timed by their Liberty views. The worst functional setup path
+at SS runs from ``res_ready`` into the APB counters, and the worst hold path
+ends at the scan input of a result merge register.
 
-``core_clk``, ``pclk`` and ``tck`` enter on the west edge and are
-asynchronous to each other. ``rst_n`` and ``presetn`` must be held low for at
-least four cycles of their clock with the clock running, because they act
-through two-flop synchronizers.
+.. table:: Slack of run TS9 (ns)
 
-3 Floorplan and power
-=====================
+   =============  ========  ========  ========
+   Figure         SS        TT        FF
+   =============  ========  ========  ========
+   Setup, func    +0.065    +0.187    +0.255
+   Hold, func     +0.019    +0.012    +0.006
+   Setup, shift   +4.869    +5.225    +5.422
+   Hold, shift    +0.019    +0.012    +0.006
+   =============  ========  ========  ========
 
-The block is a 2:1 rectangle with the engines in two rows of four around a
-central spine. The thermal sensor and process monitor keep-out of
-45 x 45 um lies in the lower row between engines 6 and 7. No cell of the
-block is placed in it and no core bump may sit above it, since the sensor's
-own analog supply bumps are there.
+5 Power
+=======
 
-The block's power straps reach M9. Bumps are expected on a 50 um lattice
-from (25, 25) um in block coordinates, VDD where the column and row indices
-sum to an even number and VSS otherwise, except where a bump's 20 um pad
-would overlap the keep-out. The static IR-drop limit of 3% at 1.25 times peak
-power is shared as 1.0% for the engine and 2.0% for the top at that power.
+5.1 Supply grid
+---------------
+
+The block has one supply, VDD and VSS, at 0.7 V. The top-level mesh has
+straps on M9, 2 um wide, with each net every 6 um and VDD and VSS 3 um
+apart, over straps on M8. The chip feeds the block only through bumps that
+land on these M9 straps.
+
+5.2 Bumps and feed points
+-------------------------
+
+The chip's bumps lie on a 50 um lattice from (25, 25) um in block
+coordinates, VDD where the column index plus the row index is even and VSS
+otherwise. A bump feeds the block only where its whole 20 um pad lies on
+the block outline and does not overlap the keep-out. Columns 0 to 11
+(x = 25 to 575 um) and rows 0 to 5 (y = 25 to 275 um) qualify. The column
+at x = 625 um, whose pads cross the east edge, does not feed the block, and
+bump (9, 1) at (475, 75) um overlaps the keep-out and belongs to the sensor.
+That leaves 71 bumps, 35 on VDD and 36 on VSS.
+
+Each bump feeds the straps of its net that lie under the middle 16 um of
+its pad, at three points 6 um apart along each strap (y - 6, y and y + 6 um
+from the bump centre), which gives six or nine feed points a bump. The IR
+figures take these feed points as ideal supplies.
+
+5.3 IR-drop limit
+-----------------
+
+The static IR-drop limit of the chip is 3% of the supply at 1.25 times peak
+power. It is shared between the levels, and each share is checked at peak
+power, where it scales by 1/1.25. The drop of the top is counted from the
+feed points to the engines' supply pins, and that of the engine from its
+pins to its cells, so the two add. The table below gives each share and the
+drop found.
+
+.. table:: IR-drop shares and results
+
+   ===============  ==============  =======  ==============  ==============  ======
+   Level            At 1.25 x peak  At peak  VDD             VSS             Run
+   ===============  ==============  =======  ==============  ==============  ======
+   ``lvd_engine``   1.0%            0.8%     0.61% (4.3 mV)  0.65% (4.6 mV)  S5
+   ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS9
+   ===============  ==============  =======  ==============  ==============  ======
+
+Run TS9 still fed the grid from 77 bumps, the column at x = 625 um
+included, with 282 feed points on VDD and 315 on VSS. Its figure is
+therefore an estimate for the bump set of Section 5.2 until the next clean
+run repeats the analysis without that column. The worst drop of run TS9 lay
+at x = 579 um in engines 3 and 7, between the last two bump columns, and
+taking feed points away can only raise the drop.
+
+5.4 Power
+---------
+
+Power was taken at TT on the workload run of each level's bench, whose
+activity covers every pin. For the engine this is its K = 80 workload, and
+for the top a stream of 120 candidates, in which each engine is counted at
+the power of its own Liberty view. The table below gives the power at that
+peak workload.
+
+.. table:: Power at the peak workload
+
+   =====================================  ==========  ======
+   Part                                   Power (mW)  Run
+   =====================================  ==========  ======
+   one engine, SRAM macros                73.9        S5
+   one engine, cells                      11.8        S5
+   one engine                             85.7        S5
+   eight engines, by their Liberty views  686.4       TS9
+   top's own cells                        6.7         TS9
+   block                                  693.1       TS9
+   =====================================  ==========  ======
+
+6 Test
+======
+
+6.1 Scan chains
+---------------
+
+The block has 35 scan chains, from ``scan_in[34:0]`` to ``scan_out[34:0]``.
+Every ``core_clk`` and ``pclk`` flop is a scan flop. The 226 ``tck`` flops
+(the TAP and its side of the BIST status handshake) are on no chain. No
+chain crosses a clock domain, and no chain ends on the first stage of a
+synchronizer. Clock gates take ``scan_en`` as their test enable, so every
+gated flop shifts.
+
+The top's ``core_clk`` flops are stitched in front of the engines' chains
+and into chains 32 and 33 so that every ``core_clk`` chain holds about the
+same number of flops. Chain 4e + c starts with the top's flops nearest
+engine e and then runs through chain c of that engine. Chain 34 holds the
+``pclk`` flops. The table below gives the chains and their lengths.
+
+.. table:: Scan chains
+
+   ==========  ========  =================================================  ============
+   Chains      Clock     Path                                               Flops
+   ==========  ========  =================================================  ============
+   4e          core_clk  72 top flops, then chain 0 of engine e (1,392)     1,464
+   4e + 1..3   core_clk  72 top flops, then chain 1 to 3 of engine e        1,465
+                         (1,393)
+   32, 33      core_clk  top flops only                                     1,460 each
+   34          pclk      top flops only                                     147
+   ==========  ========  =================================================  ============
+
+The lengths follow from the rule above. The top's share was read from the
+placement log of the top's rebuild after run TS9
+(``build/barisal_lvd/logs/3_place.log``), which is not yet signed off, and
+the engines' chain lengths from the engine's scan shift check on layout
+R11. The scan shift check of run TS9 still saw the earlier order, in which
+chains 32 and 33 held 2,612 flops each. Some chains invert, and the scan
+shift check lists the polarity of each.
+
+6.2 Shift procedure
+-------------------
+
+The shift procedure below is the one that the project's scan shift check
+runs on the final netlist.
+
+1. Hold ``rst_n``, ``presetn`` and ``trst_n`` high and set ``scan_en`` to 1.
+2. Apply one bit to each ``scan_in`` and pulse ``core_clk`` and ``pclk``
+   once, at a period of 10 ns or more. Chain 34 shifts on ``pclk`` and the
+   others on ``core_clk``.
+3. Repeat for the length of the longest chain, and read each ``scan_out``
+   after the rising edge of its clock.
+4. Set ``scan_en`` to 0 for capture.
+
+``tck`` is not needed for shift. The TAP's flops are not on chains and take
+``trst_n`` asynchronously, so a test pattern controls them only through
+``trst_n``.
+
+6.3 Memory BIST through the TAP
+-------------------------------
+
+The TAP has a 4-bit instruction register, which captures 0001, and no
+boundary-scan register. Its instructions and registers, and the APB
+registers, are given in *barisal-lvd interface specification*, Sections 5
+and 6. Registers shift least significant bit first, and
+``tdo`` is valid from the rising edge of each ``tck`` cycle. ``core_clk``
+must run and ``rst_n`` must be high during a run. A run tests all twelve
+macros of each selected engine with March C-. The steps and the expected
+responses are given in the table below.
+
+.. table:: BIST sequence
+
+   ====  =========================================  =======================================
+   Step  TAP action                                 Expected on ``tdo``
+   ====  =========================================  =======================================
+   1     ``trst_n`` low, or five ``tck`` cycles     --
+         with ``tms`` high
+   2     Shift-DR, 32 bits (IDCODE is selected)     0x1B1D_0001
+   3     Shift-IR 0100 (BIST_CTRL)                  0001, the captured instruction register
+   4     Shift-DR, 9 bits: engine mask in bits 7:0  the last value written, 0 after
+         and data background in bit 8 (0 solid,     ``trst_n``
+         1 checkerboard), then Update-DR
+   5     Shift-IR 0101 (BIST_STATUS)                0001
+   6     Shift-DR, 98 bits, repeated until bit 0    all 98 bits 0 while the run is pending
+         is 1
+   7     result                                     bit 0 (done) 1, bit 1 (abort) 0 and
+                                                    bits 97:2 all 0 for a pass
+   ====  =========================================  =======================================
+
+Update-DR of BIST_CTRL starts a run only with a nonzero mask and while no
+run is pending. It clears the status copy. Every other instruction code
+selects the one-bit bypass register. A selected engine takes no new
+candidate, finishes the candidates that it holds and then runs, and APB
+register STATUS shows it in bits 15:8 until it ends. In the top bench each
+run on idle engines read done at the second status scan.
+
+A set bit in bits 97:2 marks a failing macro. Bit 12e + 2 + m is macro m
+of engine e, as the table below gives.
+
+.. table:: Fail flags of engine e
+
+   ========  ========================
+   m         Macro
+   ========  ========================
+   0         soft buffer
+   1 to 8    metric banks 0 to 7
+   9 to 11   survivor macros 0 to 2
+   ========  ========================
+
+A core reset during a run ends it with done 1 and abort 1, as does a start
+issued while the core is in reset. A TAP reset aborts the run and clears
+the status copy to 0. The status copy never shows an earlier run's result
+for the current run.
+
+7 Estimates
+===========
+
+Some figures rest on views or inputs that are not final. The table below
+lists them.
+
+.. table:: Figures that are estimates
+
+   ==============================  ==================================================
+   Figure                          Reason
+   ==============================  ==================================================
+   Slack of paths through SRAMs    the kit's fakeram and fakeregfile macros have a
+                                   typical timing view only
+   Top slack (Section 4)           the engines are placed as abstracts and timed by
+                                   their Liberty views. A flat analysis of the final netlists and
+                                   parasitics of both levels (layouts R11 and T8)
+                                   gave setup +74.0 ps at SS and hold +5.9 ps at
+                                   FF.
+   IR drop and power (Section 5)   SRAM power comes from the typical views and the
+                                   macro power that the specification states, the
+                                   activity from a simulation without cell delays
+                                   (no glitch power), and the top's IR figure from
+                                   the earlier bump set
+   ==============================  ==================================================
+
+The engine is signed off (run S5). The top is not signed off, because the
+mutant score of its testbench is still open in run TS9. Every other check of
+run TS9 passed.
