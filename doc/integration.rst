@@ -266,7 +266,8 @@ That leaves 71 bumps, 35 on VDD and 36 on VSS.
 Each bump feeds the straps of its net that lie under the middle 16 um of
 its pad, at three points 6 um apart along each strap (y - 6, y and y + 6 um
 from the bump centre), which gives six or nine feed points a bump. The IR
-figures take these feed points as ideal supplies.
+analysis takes these feed points as ideal supplies. They are listed in
+``signoff/barisal_lvd.bumps.toml``, which is generated from the layout.
 
 5.3 IR-drop limit
 -----------------
@@ -287,12 +288,11 @@ drop found.
    ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS9
    ===============  ==============  =======  ==============  ==============  ======
 
-Run TS9 still fed the grid from 77 bumps, the column at x = 625 um
-included, with 282 feed points on VDD and 315 on VSS. Its figure is
-therefore an estimate for the bump set of Section 5.2 until the next clean
-run repeats the analysis without that column. The worst drop of run TS9 lay
-at x = 579 um in engines 3 and 7, between the last two bump columns, and
-taking feed points away can only raise the drop.
+Run TS9 took its feed points from a list in its sign-off configuration.
+Its VDD points are those of Section 5.2, 282 points on 35 bumps. Its VSS
+list lacked the bump at (425, 75) um and held 315 points on 35 bumps
+against 324 on 36, so its VSS figure can only fall when the next clean run
+adds that bump.
 
 5.4 Power
 ---------
