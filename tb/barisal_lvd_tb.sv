@@ -1040,7 +1040,7 @@ module barisal_lvd_tb;
     endtask
 
     // A selected engine may first finish the candidates it holds.
-    task automatic bist_wait_done(input int max_polls, output logic [97:0] status, output real last_busy_ns);
+    task automatic bist_poll_done(input int max_polls, output logic [97:0] status, output real last_busy_ns);
         int polls;
         polls        = 0;
         last_busy_ns = tap_update_ns;
@@ -1056,6 +1056,10 @@ module barisal_lvd_tb;
             report_error("BIST never reported done");
         $display("[%0.3f ns] BIST status done %b abort %b after %0d busy polls",
                  $realtime, status[0], status[1], polls);
+    endtask
+
+    task automatic bist_wait_done(input int max_polls, output logic [97:0] status, output real last_busy_ns);
+        bist_poll_done(max_polls, status, last_busy_ns);
         if (status[97:2] !== 96'd0)
             report_error($sformatf("BIST fail flags %h", status[97:2]));
     endtask
@@ -1847,6 +1851,82 @@ module barisal_lvd_tb;
         check_counters();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Memory BIST with planted macro faults
+    // ------------------------------------------------------------------------
+
+    // Fail flags that March C- must raise in one engine for the faults that
+    // the macro models' plusargs plant in every copy of a macro. Flag 0 is the
+    // soft buffer, flags 1 to 8 the metric banks and 9 to 11 the survivor
+    // macros. The soft buffer's bridge ANDs bits 30 and 31 of word 255, which
+    // the solid background of mode 0 always writes equal, so only the
+    // checkerboard of mode 1 can see it. Each coupling fault sets a bit of the
+    // last word when the same bit of word 1 is cleared, after the last word
+    // was written with 0 in that bit by the descending r1 w0 element in both
+    // backgrounds, so the final r0 reads it in either mode.
+    function automatic logic [11:0] planted_flags(input bit mode);
+        logic [11:0] flags;
+        flags = '0;
+        if ($test$plusargs("fault_fakeram7_256x32_bridge") && mode)
+            flags[0] = 1'b1;
+        if ($test$plusargs("fault_fakeregfile_32x46_couple"))
+            flags[8:1] = '1;
+        if ($test$plusargs("fault_fakeram_256x128_couple"))
+            flags[11:9] = '1;
+        return flags;
+    endfunction
+
+    function automatic logic [95:0] expected_fail_flags(input logic [7:0] mask, input bit mode);
+        logic [95:0] flags;
+        flags = '0;
+        for (int engine = 0; engine < ENGINES; engine++)
+            if (mask[engine])
+                flags[12 * engine +: 12] = planted_flags(mode);
+        return flags;
+    endfunction
+
+    task automatic bist_expect(input logic [7:0] mask, input bit mode);
+        logic [97:0] status;
+        logic [95:0] expected;
+        real         busy_ns;
+
+        bist_write_ctrl(mask, mode);
+        bist_poll_done(40, status, busy_ns);
+        if (status[1] !== 1'b0)
+            report_error($sformatf("BIST mask %b mode %0d aborted", mask, mode));
+        expected = expected_fail_flags(mask, mode);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            if (status[2 + 12 * engine +: 12] !== expected[12 * engine +: 12])
+                report_error($sformatf("BIST mask %b mode %0d: engine %0d flags %b, expected %b", mask, mode, engine,
+                                       status[2 + 12 * engine +: 12], expected[12 * engine +: 12]));
+            else if (expected[12 * engine +: 12] !== 12'd0)
+                $display("[%0.3f ns] BIST mask %b mode %0d: engine %0d flags %b as planted", $realtime, mask, mode,
+                         engine, status[2 + 12 * engine +: 12]);
+        end
+    endtask
+
+    // Every engine in both backgrounds, then one engine alone, whose start
+    // must also clear the flags of the previous run.
+    task automatic run_bist_faults();
+        int          engine;
+        logic [95:0] planted;
+
+        if (!$value$plusargs("bist_engine=%d", engine))
+            engine = 5;
+        planted = expected_fail_flags(8'hFF, 1'b0) | expected_fail_flags(8'hFF, 1'b1);
+        if (planted == 96'd0)
+            report_error("bist_faults: no macro fault is planted");
+
+        tap_enter_idle();
+        check_idcode(1'b1);
+        for (int mode = 0; mode < 2; mode++)
+            bist_expect(8'hFF, 1'(mode));
+        bist_expect(8'(1 << engine), 1'b1);
+        bist_expect(8'(1 << engine), 1'b0);
+        final_quiet(300);
+        check_counters();
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -1911,6 +1991,7 @@ module barisal_lvd_tb;
             "resets":       run_resets();
             "apb":          run_apb();
             "bist":         run_bist();
+            "bist_faults":  run_bist_faults();
             "backpressure": run_backpressure();
             "lists":        run_lists();
             default:        report_error($sformatf("unknown test %s", test_name));
