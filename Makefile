@@ -144,6 +144,7 @@ $(ENGINE_FINAL).v: $(ENGINE_FINAL).def
 CHECK_TOP_NETLIST := $(TOP_FINAL).v
 $(TOP_FINAL).v: $(TOP_FINAL).def
 include tools/own_checks.mk
+include tools/gatesim.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and test cases
@@ -301,6 +302,7 @@ signoff: all
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks own-checks-bad flat-timing-bad || status=1; \
+	$(MAKE) -k bist-gatesim bist-gatesim-bad handoff-bad || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_STAGE=3_place || status=1; \
 	$(MAKE) check-floorplan-top || status=1; \
@@ -332,20 +334,9 @@ signoff-top: $(TOP_NETLIST) $(TOP_FINAL).gds bump-sources-check
 	signoff run signoff/barisal_lvd.toml -j $(THREADS) --out $(SIGNOFF_OUT)/barisal_lvd > $(TOP_DIR)/logs/signoff.log 2>&1 \
 	    || { tail -5 $(TOP_DIR)/logs/signoff.log; false; }
 
-# ----------------------------------------------------------------------------
-# Hand-off
-# ----------------------------------------------------------------------------
-# The engine's GDS, abstract, timing models, netlist, parasitics and
-# constraints, and the top's GDS, netlist, parasitics and constraints.
-HANDOFF_DIR := build/handoff
+include handoff.mk
 
-handoff: $(ENGINE_VIEWS)/lvd_engine.lef $(ENGINE_FINAL).gds $(TOP_FINAL).gds $(TOP_FINAL).v
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/lvd_engine $(HANDOFF_DIR)/barisal_lvd
-	cp $(ENGINE_FINAL).gds $(filter-out %.views.sdc,$(wildcard $(ENGINE_VIEWS)/lvd_engine*.*)) $(HANDOFF_DIR)/lvd_engine/
-	cp $(addprefix $(TOP_FINAL),.gds .v .spef .sdc) $(HANDOFF_DIR)/barisal_lvd/
-	ls -l $(HANDOFF_DIR)/*
-
-.PHONY: handoff engine-views-top grid-top place-top cts-top grt-top route-top finish-top gds-top
+.PHONY: engine-views-top grid-top place-top cts-top grt-top route-top finish-top gds-top
 
 FORCE:
 
