@@ -309,8 +309,6 @@ signoff: all
 	$(MAKE) -k ir-maps || status=1; \
 	exit $$status
 
-# Each run keeps its own folder, and only one runs at a time on a machine.
-SIGNOFF_OUT ?= build/signoff
 # The top's sign-off reads the bump feed points from a committed copy of the
 # list that the grid stage writes, and stops while the two differ.
 BUMP_SOURCES := signoff/barisal_lvd.bumps.toml
@@ -323,6 +321,8 @@ bump-sources-check: $(TOP_DIR)/2_grid.odb
 
 .PHONY: bump-sources bump-sources-check
 
+# Each run keeps its own folder, and only one runs at a time on a machine.
+SIGNOFF_OUT ?= build/signoff
 
 signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL).gds $(ENGINE_VIEWS)/lvd_engine.lef
 	@mkdir -p $(ENGINE_DIR)/logs
