@@ -512,13 +512,21 @@ specification, Section 1.
 10 Scan and clock gating
 ========================
 
-Each engine has four scan chains and the top three (two in ``core_clk``,
-one in ``pclk``). The engines' chains go straight to top pins, so the top has
-35 chains. Scan flops are inserted after the floorplan and stitched by
-location after the first global placement. No chain crosses a clock domain or
-ends on a synchronizer's first stage. In functional mode ``scan_en`` is held
-at 0. Clock gates are kit integrated clock gates behind ``lvd_clock_gate``,
-with the test enable on ``scan_en``.
+The top has 35 scan chains. Each engine has four chains of 1,392 or 1,393
+flops, and each of them is reached from its own top pin through 72 of the
+top's ``core_clk`` flops, the ones nearest to the engine's scan input. The
+remaining 2,920 ``core_clk`` flops of the top form chains 32 and 33, and its
+147 ``pclk`` flops form chain 34. Every ``core_clk`` chain so holds 1,460 to
+1,465 flops, and the longest sets the shift time of a pattern at 1,465 cycles
+(14.7 us at the 100 MHz shift clock). Before this balance the top's two
+``core_clk`` chains held 2,612 flops each, nearly twice an engine chain.
+
+Scan flops are inserted after the floorplan and stitched by location after
+the first global placement. No chain crosses a clock domain or ends on a
+synchronizer's first stage, and the TAP's ``tck`` flops are on no chain.
+In functional mode ``scan_en`` is held at 0.
+Clock gates are kit integrated clock gates behind ``lvd_clock_gate``, with
+the test enable on ``scan_en``.
 
 11 Memories
 ===========

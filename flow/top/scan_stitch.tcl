@@ -17,9 +17,13 @@ proc scan_port_net {block port_name} {
     return $net
 }
 
-# A chain may end on a flop whose output drives no port
+# A chain may end on a flop whose output drives no port and that is no
+# synchronizer's first stage
 proc may_end_chain {flop} {
     set net [[$flop findITerm QN] getNet]
+    if {[regexp -- $::top_sync_first [string map {\\ {}} [$flop getName]]]} {
+        return 0
+    }
     return [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0}]
 }
 

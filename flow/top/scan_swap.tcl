@@ -58,15 +58,6 @@ foreach port {core_clk pclk tck} {
 # SDFH has only QN, as the plain flops do, so each stage of a chain inverts.
 set scan_enable_net [[$block findBTerm $top_scan_en] getNet]
 
-proc is_first_stage {name} {
-    foreach pattern $::top_sync_first {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set swapped [dict create core_clk 0 pclk 0]
 set kept    [dict create]
 foreach inst [$block getInsts] {
@@ -79,13 +70,8 @@ foreach inst [$block getInsts] {
         error "flop $name is on no clock port"
     }
     set domain [dict get $flop_domain $name]
-    set plain  [string map {\\ {}} $name]
     if {$domain in $top_scan_excluded} {
         dict incr kept "$domain flops"
-        continue
-    }
-    if {[is_first_stage $plain]} {
-        dict incr kept "synchronizer first stages"
         continue
     }
 

@@ -105,11 +105,11 @@ set top_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_AS
 # ==============================================================================
 # Chains 0 to 31 run through the engines, with core_clk flops of the top in
 # front of each. The top adds two core_clk chains and one pclk chain. tck
-# flops and synchronizer first stages stay off chains.
+# flops stay off chains, and no chain ends on a synchronizer's first stage.
 set top_scan_chains        {32 core_clk 33 core_clk 34 pclk}
 set top_scan_engine_domain core_clk
 set top_scan_excluded      {tck}
-set top_sync_first         {*.stage\[0\]*}
+set top_sync_first         {\.stage\[0\]}
 set top_scan_map           {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set top_scan_en            scan_en
 set top_scan_en_tile_um    12.0
