@@ -296,17 +296,33 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 # The engine is signed off whole before the top, which reads its views. The
-# own checks and the IR maps follow both runs.
+# own checks run beside the top's run, and the IR maps follow both runs.
 signoff: all
 	status=0; \
 	$(MAKE) signoff-engine || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -j 2 signoff-top signoff-own || status=1; \
+	$(MAKE) -k handoff-bad ir-maps || status=1; \
+	exit $$status
+
+signoff-own:
+	status=0; \
 	$(MAKE) -k own-checks own-checks-bad flat-timing-bad || status=1; \
-	$(MAKE) -k bist-gatesim bist-gatesim-bad handoff-bad || status=1; \
+	$(MAKE) -k bist-gatesim bist-gatesim-bad || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_STAGE=3_place || status=1; \
 	$(MAKE) check-floorplan-top || status=1; \
-	$(MAKE) -k ir-maps || status=1; \
+	exit $$status
+
+# Runs at the release bars, in folders of their own. The top's run reads the
+# engine's whole run of the same layouts.
+release-runs:
+	@mkdir -p $(ENGINE_DIR)/logs $(TOP_DIR)/logs
+	status=0; \
+	signoff run signoff/lvd_engine.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/lvd_engine \
+	    > $(ENGINE_DIR)/logs/release.log 2>&1 || status=1; \
+	signoff run signoff/barisal_lvd.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/barisal_lvd \
+	    > $(TOP_DIR)/logs/release.log 2>&1 || status=1; \
+	tail -1 $(ENGINE_DIR)/logs/release.log $(TOP_DIR)/logs/release.log; \
 	exit $$status
 
 # The top's sign-off reads the bump feed points from a committed copy of the
@@ -319,7 +335,7 @@ bump-sources: $(TOP_DIR)/2_grid.odb
 bump-sources-check: $(TOP_DIR)/2_grid.odb
 	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/bump_sources.toml $(BUMP_SOURCES)
 
-.PHONY: bump-sources bump-sources-check
+.PHONY: bump-sources bump-sources-check signoff-own release-runs
 
 # Each run keeps its own folder, and only one runs at a time on a machine.
 SIGNOFF_OUT ?= build/signoff

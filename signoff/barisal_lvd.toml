@@ -106,13 +106,6 @@ reason = "held words, loaded on the far side only when a synchronized toggle has
 
 [[crossing]]
 scheme = "static"
-from   = ["scan_in*"]
-to     = ["u_engine_*.scan_in*"]
-modes  = ["func"]
-reason = "scan data into the engines' chains, which their scan flops take only while scan_en is 1; scan_en is held at 0 in functional mode"
-
-[[crossing]]
-scheme = "static"
 from   = ["u_engine_0.res_list_acs*"]
 to     = ["u_apb.prdata*"]
 reason = "LIST_ACS, a constant that the engine ties in its netlist, read through the ID register"
