@@ -117,11 +117,17 @@ budget of 900 s. These proofs are not kept either.
    ======  ==========  ==========  =======
    Mutant  Expected    Found       Time
    ======  ==========  ==========  =======
+   92      equal       undecided   801 s
+   100     equal       undecided   789 s
    104     equal       undecided   901 s
+   106     equal       different   45 s
    108     different   different   14 s
    110     equal       undecided   791 s
    ======  ==========  ==========  =======
 
 The difference found for mutant 108 lies on ``bist_busy``, after a BIST
 request and a single-cycle pulse of ``rst_n``, which is the case of
-Section 1.
+Section 1. The one found for mutant 106 lies on the chip enable of survivor
+macro 0, which the proof compares at its pins: it is the extra read itself,
+and no port of the engine was shown to differ. The four undecided proofs
+neither confirm nor refute the reasons of Section 4.
