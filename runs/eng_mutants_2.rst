@@ -19,13 +19,12 @@ flag, which then survives a reset of a single cycle that falls while a
 request is pending, and ``bist_busy`` rises after the reset with no request
 open. A reset of two cycles clears the flag through the begin condition of
 the BIST in its second cycle. The interface gave the engine's ``rst_n`` no
-minimum width, and a scratch copy of the reset run with resets of one
-cycle was therefore run on the unmutated RTL first. It failed, because the engine
+minimum width, and a scratch copy of the reset run with resets of one cycle
+was therefore run on the unmutated RTL first. It failed, because the engine
 registers ``rst_n`` once more, and ``ld_ready`` is still high at the edge
 that ends a one-cycle reset, where the input register of ``ld_valid`` is
-cleared. The
-descriptor offered at release is lost and the next soft word is taken as
-one.
+cleared. The descriptor offered at release is lost and the next soft word is
+taken as one.
 
 .. code-block:: text
 
