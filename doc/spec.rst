@@ -659,10 +659,11 @@ scan wiring and the ``core_clk`` trunk.
 13.4 Top size
 -------------
 
-The top was planned at 11,000 cells of its own logic. Its netlist of run
-TS9 synthesizes to 18,295 cells, so the plan is corrected to 18,300
-synthesized cells and about 27,700 placed cells, taps and fill aside. The
-engines are hard blocks and are not counted here.
+The top was planned at 11,000 cells of its own logic. Its synthesized
+netlist has 18,295 cells, and its final netlist of run TS10 has 28,398
+cells, taps and fill aside. The plan is therefore corrected to 18,300
+synthesized cells and about 28,400 placed cells. The engines are hard
+blocks and are not counted here.
 
 Both tables below were made by ``scripts/cell_units.py``, which reads pin
 directions from the kit's cell LEF files and the engine's abstract, and
@@ -673,10 +674,11 @@ feeds, else with the one unit that feeds it, and as shared when neither is
 single. The column Unnamed gives how many of a row's cells were placed by
 that rule. Buffers include inverters.
 
-The first table was made from the synthesized netlist of run TS9
-(``build/barisal_lvd/synth/barisal_lvd.v``).
+The first table was made from the synthesized netlist of run TS10
+(``build/barisal_lvd/synth/barisal_lvd.v``), which is the same file as that
+of run TS9.
 
-.. table:: Top cells by unit, synthesized netlist of run TS9
+.. table:: Top cells by unit, synthesized netlist of run TS10
 
    ==============  =====  ===========  =======  ======  ======  =======
    Unit            Flops  Clock gates  Buffers   Logic   Total  Unnamed
@@ -693,36 +695,37 @@ The first table was made from the synthesized netlist of run TS9
    total           5,597           14    2,288  10,396  18,295   12,684
    ==============  =====  ===========  =======  ======  ======  =======
 
-The second table was made from the final netlist of run TS9
-(``build/barisal_lvd/final/barisal_lvd.v``). The units keep their size
-through the layout. The rows below them are the cells that the layout flow
-inserts under its own names: 9,336 buffers, of which repair and hold
-buffers are nine in ten, then the taps, end caps, fill and decaps. Scan
-adds only the enable tree, because each of the 5,371 ``core_clk`` and
-``pclk`` flops is swapped for its scan flop in place.
+The second table was made from the final netlist of run TS10, the layout
+of commit ``51d2504`` (``build/barisal_lvd/final/barisal_lvd.v``). Through
+the layout the units grow by 224 cells, 185 of them in ``u_derate``. The
+rows below them are the cells that the layout flow inserts under its own
+names: 9,882 buffers, of which repair and hold buffers are nine in ten,
+then the taps, end caps, fill and decaps. Scan adds only the enable tree,
+because each of the 5,371 ``core_clk`` and ``pclk`` flops is swapped for
+its scan flop in place.
 
-.. table:: Top cells by unit, final netlist of run TS9
+.. table:: Top cells by unit, final netlist of run TS10
 
    =================  =====  ===========  =======  ======  =============  =======  =======
    Unit               Flops  Clock gates  Buffers   Logic  Taps and fill    Total  Unnamed
    =================  =====  ===========  =======  ======  =============  =======  =======
-   ``u_llr_in``         434            0      330     805              0    1,569    1,135
-   ``u_derate``       2,964            8      648   5,923              0    9,543    6,571
-   ``u_dispatch``       337            0      253     706              0    1,296      959
-   ``u_result``         936            0      487   1,646              0    3,069    2,133
-   ``u_apb``            314            4      292     519              0    1,129      811
+   ``u_llr_in``         434            0      330     804              0    1,568    1,134
+   ``u_derate``       2,964            8      708   6,033              0    9,713    6,741
+   ``u_dispatch``       337            0      254     706              0    1,297      960
+   ``u_result``         936            0      496   1,646              0    3,078    2,142
+   ``u_apb``            314            4      295     521              0    1,134      816
    ``u_reset``            6            0        5       0              0       11        5
    ``u_tap``            121            0       30     260              0      411      276
-   ``u_bist``           485            2      240     562              0    1,289      787
+   ``u_bist``           485            2      241     567              0    1,295      793
    shared                 0            0        1       8              0        9        9
-   clock trees            0            0      435       0              0      435        0
+   clock trees            0            0      462       0              0      462        0
    scan enable tree       0            0      109       0              0      109        0
-   port buffers           0            0      252       0              0      252        0
-   repair buffers         0            0    5,386       0              0    5,386        0
-   hold buffers           0            0    3,154       0              0    3,154        0
+   port buffers           0            0      280       0              0      280        0
+   repair buffers         0            0    5,977       0              0    5,977        0
+   hold buffers           0            0    3,054       0              0    3,054        0
    taps and end caps      0            0        0       0          4,838    4,838        0
-   fill and decaps        0            0        0       0        131,175  131,175        0
-   total              5,597           14   11,622  10,429        136,013  163,675   12,686
+   fill and decaps        0            0        0       0        131,316  131,316        0
+   total              5,597           14   12,242  10,545        136,154  164,552   12,876
    =================  =====  ===========  =======  ======  =============  =======  =======
 
 Most of the difference from the plan is storage that the RTL holds on
@@ -760,4 +763,4 @@ the reason given.
    ==============  ===========================================  =====  ============================================
 
 The locked sign-off limits keep their setting of 22,000 cells, which is
-twice the old plan. Run TS9 passed its size check with this netlist.
+twice the old plan. Run TS10 passed its size check with this netlist.
