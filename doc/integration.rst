@@ -23,10 +23,10 @@ built, so the chip times the block from its netlist and parasitics with the
 engine's Liberty views.
 
 Unless a table names another source, the figures in these notes come from
-the engine's sign-off run S5 of layout R11 and the top's sign-off run TS9 of
-layout T8. Both runs are recorded in *Runs R11 and T8: both levels
-rebuilt at the frozen outline*. Each figure is given once, here, and will be
-brought up to date after the next clean run.
+the engine's sign-off run S6 of layout R11 and the top's sign-off run TS10
+of layout T9, both layouts as commit ``51d2504`` builds them. Both runs are
+recorded in *Runs R11 and T9: closure and release 1.0 of both levels*. Each
+figure is given once, here.
 
 2 Outline and pins
 ==================
@@ -87,7 +87,7 @@ M8 and M9 over the rest of its outline, so no chip wire may cross it.
 Every signal pin is on M4, on the west or the east edge, with at least two
 M4 tracks (0.096 um) between pins. The north and south edges carry no pins.
 The pin script holds each group to a window of its edge, and the table
-below gives that window and the span where the pins of run TS9 lie,
+below gives that window and the span where the pins of run TS10 lie,
 measured from the south-west corner.
 
 .. table:: Pin map
@@ -117,17 +117,17 @@ results on the east edge.
 ``core_clk``, ``pclk`` and ``tck`` are asynchronous to each other and enter
 on the west edge. Each drives its own clock tree inside the block. The
 table below gives the mean insertion delay from the pin to the block's own
-registers in run TS9, which Section 4 refers to. The engines' registers are
+registers in run TS10, which Section 4 refers to. The engines' registers are
 reached through the engines' own trees.
 
-.. table:: Clocks and insertion delay, run TS9
+.. table:: Clocks and insertion delay, run TS10
 
    ============  ========  ===========  ===========  ===========
    Clock         Period    SS (ns)      TT (ns)      FF (ns)
    ============  ========  ===========  ===========  ===========
-   ``core_clk``  1.111 ns  0.596        0.433        0.340
-   ``pclk``      5 ns      0.122        0.085        0.065
-   ``tck``       40 ns     0.421        0.311        0.246
+   ``core_clk``  1.111 ns  0.619        0.445        0.346
+   ``pclk``      5 ns      0.118        0.082        0.063
+   ``tck``       40 ns     0.366        0.271        0.216
    ============  ========  ===========  ===========  ===========
 
 3.2 Reset of each domain
@@ -165,6 +165,11 @@ the sequence of each reset alone.
                                                  aborted once ``core_clk`` runs
    ===========  ===============================  ===============================  =================================
 
+The engine's own ``rst_n`` must be low for at least two ``core_clk``
+cycles (*barisal-lvd interface specification*, Section 1). The top's
+synchronizer drives it and gives that minimum, because the top's ``rst_n``
+must be held low for four cycles.
+
 A core reset leaves the APB registers and the TAP as they are. Five ``tck``
 cycles with ``tms`` high reset the TAP state as ``trst_n`` does, but keep
 the BIST_CTRL value. A candidate cut by a core reset gives no result, and
@@ -179,7 +184,7 @@ together, with ``core_clk`` and ``pclk`` running for the four cycles.
 Input and output delays are counted from the clock edge as it arrives at
 the block's registers, taken as the mean insertion delay of Section 3.1.
 The chip's clock at a block pin must therefore lead the edge that its
-budget assumes by that insertion delay, for example by 0.596 ns for
+budget assumes by that insertion delay, for example by 0.619 ns for
 ``core_clk`` at SS. Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the
 constraints. Setup uncertainty is 33 ps, hold uncertainty 8 ps, and cells
 and wires are derated by 5% early and late.
@@ -226,18 +231,19 @@ domain. ``scan_in`` and ``scan_out`` are timed against both ``core_clk`` and
 
 The block meets these budgets with the slack below, on extracted wires with
 the engines timed by their Liberty views. The worst functional setup path
-at SS runs from ``res_ready`` into the APB counters, and the worst hold path
-ends at the scan input of a result merge register.
+at SS runs from ``res_ready`` into the valid flop of the result output
+register, and at FF into the APB counters. The worst hold path ends at the
+scan input of the first stage of a synchronizer in the BIST logic.
 
-.. table:: Slack of run TS9 (ns)
+.. table:: Slack of run TS10 (ns)
 
    =============  ========  ========  ========
    Figure         SS        TT        FF
    =============  ========  ========  ========
-   Setup, func    +0.065    +0.187    +0.255
-   Hold, func     +0.019    +0.012    +0.006
-   Setup, shift   +4.869    +5.225    +5.422
-   Hold, shift    +0.019    +0.012    +0.006
+   Setup, func    +0.105    +0.216    +0.267
+   Hold, func     +0.024    +0.015    +0.008
+   Setup, shift   +5.083    +5.352    +5.508
+   Hold, shift    +0.024    +0.015    +0.008
    =============  ========  ========  ========
 
 5 Power
@@ -266,8 +272,7 @@ That leaves 71 bumps, 35 on VDD and 36 on VSS.
 Each bump feeds the straps of its net that lie under the middle 16 um of
 its pad, at three points 6 um apart along each strap (y - 6, y and y + 6 um
 from the bump centre), which gives six or nine feed points a bump. The IR
-analysis takes these feed points as ideal supplies. They are listed in
-``signoff/barisal_lvd.bumps.toml``, which is generated from the layout.
+analysis takes these feed points as ideal supplies.
 
 5.3 IR-drop limit
 -----------------
@@ -284,15 +289,13 @@ drop found.
    ===============  ==============  =======  ==============  ==============  ======
    Level            At 1.25 x peak  At peak  VDD             VSS             Run
    ===============  ==============  =======  ==============  ==============  ======
-   ``lvd_engine``   1.0%            0.8%     0.61% (4.3 mV)  0.65% (4.6 mV)  S5
-   ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS9
+   ``lvd_engine``   1.0%            0.8%     0.61% (4.3 mV)  0.65% (4.6 mV)  S6
+   ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS10
    ===============  ==============  =======  ==============  ==============  ======
 
-Run TS9 took its feed points from a list in its sign-off configuration.
-Its VDD points are those of Section 5.2, 282 points on 35 bumps. Its VSS
-list lacked the bump at (425, 75) um and held 315 points on 35 bumps
-against 324 on 36, so its VSS figure can only fall when the next clean run
-adds that bump.
+Sign-off reads the feed points from ``signoff/barisal_lvd.bumps.toml``,
+which is generated from the grid stage's list (282 VDD and 324 VSS points
+for 71 bumps).
 
 5.4 Power
 ---------
@@ -308,12 +311,12 @@ peak workload.
    =====================================  ==========  ======
    Part                                   Power (mW)  Run
    =====================================  ==========  ======
-   one engine, SRAM macros                73.9        S5
-   one engine, cells                      11.8        S5
-   one engine                             85.7        S5
-   eight engines, by their Liberty views  686.4       TS9
-   top's own cells                        6.7         TS9
-   block                                  693.1       TS9
+   one engine, SRAM macros                73.9        S6
+   one engine, cells                      11.8        S6
+   one engine                             85.7        S6
+   eight engines, by their Liberty views  686.4       TS10
+   top's own cells                        6.8         TS10
+   block                                  693.2       TS10
    =====================================  ==========  ======
 
 6 Test
@@ -347,13 +350,11 @@ engine e and then runs through chain c of that engine. Chain 34 holds the
    34          pclk      top flops only                                     147
    ==========  ========  =================================================  ============
 
-The lengths follow from the rule above. The top's share was read from the
-placement log of the top's rebuild after run TS9
-(``build/barisal_lvd/logs/3_place.log``), which is not yet signed off, and
-the engines' chain lengths from the engine's scan shift check on layout
-R11. The scan shift check of run TS9 still saw the earlier order, in which
-chains 32 and 33 held 2,612 flops each. Some chains invert, and the scan
-shift check lists the polarity of each.
+The lengths are those of layout T9, from its placement log
+(``build/barisal_lvd/logs/3_place.log``). The project's scan shift check
+found the same 35 chains of 147 to 1,465 flops in the final netlist and
+shifted 1,465 pattern bits intact through each. Some chains invert, and the
+scan shift check lists the polarity of each.
 
 6.2 Shift procedure
 -------------------
@@ -365,8 +366,8 @@ runs on the final netlist.
 2. Apply one bit to each ``scan_in`` and pulse ``core_clk`` and ``pclk``
    once, at a period of 10 ns or more. Chain 34 shifts on ``pclk`` and the
    others on ``core_clk``.
-3. Repeat for the length of the longest chain, and read each ``scan_out``
-   after the rising edge of its clock.
+3. Repeat for the length of the longest chain (1,465 cycles), and read
+   each ``scan_out`` after the rising edge of its clock.
 4. Set ``scan_en`` to 0 for capture.
 
 ``tck`` is not needed for shift. The TAP's flops are not on chains and take
@@ -444,16 +445,22 @@ lists them.
                                    typical timing view only
    Top slack (Section 4)           the engines are placed as abstracts and timed by
                                    their Liberty views. A flat analysis of the final netlists and
-                                   parasitics of both levels (layouts R11 and T8)
-                                   gave setup +74.0 ps at SS and hold +5.9 ps at
+                                   parasitics of both levels (layouts R11 and T9)
+                                   gave setup +86.3 ps at SS and hold +7.9 ps at
                                    FF.
    IR drop and power (Section 5)   SRAM power comes from the typical views and the
                                    macro power that the specification states, the
                                    activity from a simulation without cell delays
-                                   (no glitch power), and the top's IR figure from
-                                   the earlier bump set
+                                   (no glitch power)
    ==============================  ==================================================
 
-The engine is signed off (run S5). The top is not signed off, because the
-mutant score of its testbench is still open in run TS9. Every other check of
-run TS9 passed.
+The engine is signed off (run S6). The top is not signed off, because run
+TS10 ended with SIGNOFF FAIL. Its equivalence and RTL checks, which compare
+with ``scan_en`` at 0, find 32 of the 360 engine input pins different from
+the synthesized netlist and from the RTL. These are the engines'
+``scan_in`` pins, which the balanced chains drive from the last top flop in
+front of each engine chain instead of from the ``scan_in`` ports. Its
+record check finds the worst setup slack (+0.105 ns) and the wire length
+(301,389 um) outside the tolerance around the figures recorded from run TS9
+(+0.065 ns and 273,722 um). The mutant score of its testbench is still
+open. The other 25 checks of run TS10 passed, and five did not apply.
