@@ -66,10 +66,10 @@ load_ff  = 4.0
 # Scan
 # ==============================================================================
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_engine_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement; the stitch puts top scan flops in front of each engine chain, so the engines' scan inputs, which an engine reads only while scan_en is 1, are driven by those flops and not by the scan pins as in the synthesized netlist"
 
 # ==============================================================================
 # Crossings
