@@ -10,15 +10,15 @@ barisal_lvd,core_area_um2,197680
 barisal_lvd,die_area_um2,198359
 barisal_lvd,excepted_endpoints,1144
 barisal_lvd,exceptions,25
-barisal_lvd,hold_slack_ns,0.006233
+barisal_lvd,hold_slack_ns,0.008395
 barisal_lvd,k80_cycles_over_bound,-166
 barisal_lvd,max_delays_ns,16.111
 barisal_lvd,period_ns,1.111
 barisal_lvd,power_mw,693.051
-barisal_lvd,setup_slack_ns,0.064879
+barisal_lvd,setup_slack_ns,0.105229
 barisal_lvd,synth_cells,18295
 barisal_lvd,timed_endpoints,23434
-barisal_lvd,wire_length_um,273722
+barisal_lvd,wire_length_um,301389
 lvd_engine,bench_k80_cycles,2054
 lvd_engine,bench_list_acs,8
 lvd_engine,bench_steady_from_ns,20841
