@@ -23,7 +23,7 @@ built, so the chip times the block from its netlist and parasitics with the
 engine's Liberty views.
 
 Unless a table names another source, the figures in these notes come from
-the engine's sign-off run S6 of layout R11 and the top's sign-off run TS10
+the engine's sign-off run S6 of layout R11 and the top's sign-off run TS11
 of layout T9, both layouts as commit ``51d2504`` builds them. Both runs are
 recorded in *Runs R11 and T9: closure and release 1.0 of both levels*. Each
 figure is given once, here.
@@ -87,7 +87,7 @@ M8 and M9 over the rest of its outline, so no chip wire may cross it.
 Every signal pin is on M4, on the west or the east edge, with at least two
 M4 tracks (0.096 um) between pins. The north and south edges carry no pins.
 The pin script holds each group to a window of its edge, and the table
-below gives that window and the span where the pins of run TS10 lie,
+below gives that window and the span where the pins of run TS11 lie,
 measured from the south-west corner.
 
 .. table:: Pin map
@@ -117,10 +117,10 @@ results on the east edge.
 ``core_clk``, ``pclk`` and ``tck`` are asynchronous to each other and enter
 on the west edge. Each drives its own clock tree inside the block. The
 table below gives the mean insertion delay from the pin to the block's own
-registers in run TS10, which Section 4 refers to. The engines' registers are
+registers in run TS11, which Section 4 refers to. The engines' registers are
 reached through the engines' own trees.
 
-.. table:: Clocks and insertion delay, run TS10
+.. table:: Clocks and insertion delay, run TS11
 
    ============  ========  ===========  ===========  ===========
    Clock         Period    SS (ns)      TT (ns)      FF (ns)
@@ -235,7 +235,7 @@ at SS runs from ``res_ready`` into the valid flop of the result output
 register, and at FF into the APB counters. The worst hold path ends at the
 scan input of the first stage of a synchronizer in the BIST logic.
 
-.. table:: Slack of run TS10 (ns)
+.. table:: Slack of run TS11 (ns)
 
    =============  ========  ========  ========
    Figure         SS        TT        FF
@@ -290,7 +290,7 @@ drop found.
    Level            At 1.25 x peak  At peak  VDD             VSS             Run
    ===============  ==============  =======  ==============  ==============  ======
    ``lvd_engine``   1.0%            0.8%     0.61% (4.3 mV)  0.65% (4.6 mV)  S6
-   ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS10
+   ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS11
    ===============  ==============  =======  ==============  ==============  ======
 
 Sign-off reads the feed points from ``signoff/barisal_lvd.bumps.toml``,
@@ -314,9 +314,9 @@ peak workload.
    one engine, SRAM macros                73.9        S6
    one engine, cells                      11.8        S6
    one engine                             85.7        S6
-   eight engines, by their Liberty views  686.4       TS10
-   top's own cells                        6.8         TS10
-   block                                  693.2       TS10
+   eight engines, by their Liberty views  686.4       TS11
+   top's own cells                        6.8         TS11
+   block                                  693.2       TS11
    =====================================  ==========  ======
 
 6 Test
@@ -454,13 +454,6 @@ lists them.
                                    (no glitch power)
    ==============================  ==================================================
 
-The engine is signed off (run S6). The top is not signed off, because run
-TS10 ended with SIGNOFF FAIL. Its equivalence and RTL checks, which compare
-with ``scan_en`` at 0, find 32 of the 360 engine input pins different from
-the synthesized netlist and from the RTL. These are the engines'
-``scan_in`` pins, which the balanced chains drive from the last top flop in
-front of each engine chain instead of from the ``scan_in`` ports. Its
-record check finds the worst setup slack (+0.105 ns) and the wire length
-(301,389 um) outside the tolerance around the figures recorded from run TS9
-(+0.065 ns and 273,722 um). The mutant score of its testbench is still
-open. The other 25 checks of run TS10 passed, and five did not apply.
+The engine is signed off (runs S6 and SR1). The top is not signed off: its
+whole run TS11 ended with SIGNOFF OPEN, every check passed but the mutant
+score of its testbench, and its run at the release bars fails on that item.

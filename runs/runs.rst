@@ -65,7 +65,8 @@ hold figure of R4 is the shift mode's, and all other modes met hold there.
 The sign-off run S2 of run R9 was stopped after its IR drop check failed.
 Run R11 repeats run R10's flow on the outline derived at RTL freeze, from
 its own synthesis and placement, and its figures are those of sign-off runs
-S4 and S5.
+S4 and S5. Its release runs S6 and SR1 were made on the same layout,
+rebuilt from a clean clone, with the same figures.
 
 The table gives each run with the stage it reached, the worst and total
 setup slack, the worst hold slack, the gcell edges short of tracks after the
@@ -104,7 +105,8 @@ and FF in the functional and shift modes, the routes and the fill. Slack at
 the global route is on estimated wires, and that of run T5 on the flow's own
 extraction. The figures of runs T4, T6 and T7 are those of the top's
 sign-off runs TS1, TS4 and TS6, and those of run T8 of runs TS8 and TS9, on extracted wires, with the engines timed
-by their Liberty views. Run TS2, on run T5, was stopped once run T6
+by their Liberty views. Those of run T9 are of runs TS10 and TS11, which
+differ only in the sign-off configuration. Run TS2, on run T5, was stopped once run T6
 replaced it, and run TS3 checked the layout and timing of run T6 alone. The
 area is that of the top's own cells, without fill and taps.
 
@@ -114,18 +116,19 @@ last global route, the router's violations and the cell area.
 
 .. table:: Top runs
 
-   ===  =====================================  ============  ========  ========  ========  ========  =====  =========  =========================
-   Run  Change                                 Stage         WNS (ns)  TNS (ns)  Hold(ns)  Overflow  DRC    Area(um2)  Record
-   ===  =====================================  ============  ========  ========  ========  ========  =====  =========  =========================
-   T1   first floorplan                        floorplan     --        --        --        --        --     --         top_floorplan_1.rst
-   T2   grid, scan, trees, routes              detail route  +0.081    0.000     +0.008    0         3,031  --         top_route_1_pin_access.rst
-   T3   T2, abstract held to the outline       detail route  +0.050    0.000     +0.013    0         59     --         top_route_1_pin_access.rst
-   T4   T3, M5 straps clear of the pin edges   sign-off TS1  +0.125    0.000     +0.009    0         0      3,878.4    top_route_1_pin_access.rst
-   T5   T4, M7 to M9 straps twice as dense     fill          +0.089    0.000     +0.009    0         0      --         top_grid_1_mesh.rst
-   T6   T5, M7 at 1 um, M8 and M9 at 2 um      sign-off TS4  +0.104    0.000     +0.010    0         0      3,894.7    top_signoff_1.rst
-   T7   T6, M7 pairs of 0.6 um every 1.8 um    sign-off TS6  +0.099    0.000     +0.010    0         0      3,904.0    top_grid_1_mesh.rst
-   T8   T7 on the views of run R11             sign-off TS9  +0.065    0.000     +0.006    0         0      3,968.6    freeze_1_signoff.rst
-   ===  =====================================  ============  ========  ========  ========  ========  =====  =========  =========================
+   ===  =====================================  =============  ========  ========  ========  ========  =====  =========  =========================
+   Run  Change                                 Stage          WNS (ns)  TNS (ns)  Hold(ns)  Overflow  DRC    Area(um2)  Record
+   ===  =====================================  =============  ========  ========  ========  ========  =====  =========  =========================
+   T1   first floorplan                        floorplan      --        --        --        --        --     --         top_floorplan_1.rst
+   T2   grid, scan, trees, routes              detail route   +0.081    0.000     +0.008    0         3,031  --         top_route_1_pin_access.rst
+   T3   T2, abstract held to the outline       detail route   +0.050    0.000     +0.013    0         59     --         top_route_1_pin_access.rst
+   T4   T3, M5 straps clear of the pin edges   sign-off TS1   +0.125    0.000     +0.009    0         0      3,878.4    top_route_1_pin_access.rst
+   T5   T4, M7 to M9 straps twice as dense     fill           +0.089    0.000     +0.009    0         0      --         top_grid_1_mesh.rst
+   T6   T5, M7 at 1 um, M8 and M9 at 2 um      sign-off TS4   +0.104    0.000     +0.010    0         0      3,894.7    top_signoff_1.rst
+   T7   T6, M7 pairs of 0.6 um every 1.8 um    sign-off TS6   +0.099    0.000     +0.010    0         0      3,904.0    top_grid_1_mesh.rst
+   T8   T7 on the views of run R11             sign-off TS9   +0.065    0.000     +0.006    0         0      3,968.6    freeze_1_signoff.rst
+   T9   T8, balanced scan chains, bump list    sign-off TS11  +0.105    0.000     +0.008    0         0      4,025.3    release_1.rst
+   ===  =====================================  =============  ========  ========  ========  ========  =====  =========  =========================
 
 Runs T2 and T3 were stopped in the detailed route, whose count is that of
 its second and fourth iteration. From the netlist to the fill, a run takes
