@@ -70,7 +70,7 @@ The table gives each run with its commit, its threads and its wall time.
    --     own checks, proofs, BIST gate runs      2700458  (beside  --      all pass but proof step 00
                                                            TS10)
    TS11   top, whole run                          7e0ba0b  8        3725 s  SIGNOFF OPEN: mutants
-   TSR1   top, release bars                       7e0ba0b  4        --      not finished
+   TSR1   top, release bars                       7e0ba0b  8        3901 s  SIGNOFF FAIL: mutants
    H2     ``make handoff`` after run TS11         7e0ba0b  --       140 s   24 views, every read passes
    CI     ``bash .ci/run``, empty home folder     2700458  --       1583 s  14 passed, 0 failed
    =====  ======================================  =======  =======  ======  =====================================
@@ -90,7 +90,7 @@ routing checks. Runs TS11 and TSR1 repeat the top on the same layout.
 A first top run at the release bars beside run TS10 was stopped when
 TS10 failed. Run TSR1 beside run TS11 was killed by the machine's
 out-of-memory handler after 601 s (a Python process of 11.5 GB), and its
-repeat alone on 8 threads had not finished when this record was written.
+repeat alone on 8 threads is run TSR1.
 
 3 Engine
 ========
