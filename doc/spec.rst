@@ -764,3 +764,127 @@ the reason given.
 
 The locked sign-off limits keep their setting of 22,000 cells, which is
 twice the old plan. Run TS10 passed its size check with this netlist.
+
+14 ECO provision
+================
+
+14.1 Spare cells
+----------------
+
+Both levels carry spare cells, so that a late fix can go in by metal alone.
+They stand in clusters of forty cells, with a mix chosen for the fixes that
+this logic makes likely: gating or inverting an enable, adding a term to a
+compare or a next-state equation, a parity or CRC bit, a select, a
+re-buffered long net, a delayed or extra register, and a gated clock. The
+library has no mux cell, so an AO22 with a spare inverter on its select
+serves as a 2:1 mux. The cells are RVT in the sizes that placement allows
+(no fractional drive strengths).
+
+.. table:: Spare cluster mix
+
+   ================  =====  =========================================
+   Cell              Count  Typical use
+   ================  =====  =========================================
+   NAND2x1           6      gating, sum-of-products terms
+   NOR2x1            6      gating, state decode
+   INVx1             4      polarity, mux select
+   INVx2             2      polarity on a heavier load
+   AOI21x1           3      next-state terms
+   OAI21x1           3      next-state terms
+   XOR2x1            3      compare, parity and CRC bits
+   AO22x1            2      2:1 mux, with an inverter
+   BUFx2             2      re-buffering
+   BUFx4             2      re-buffering a long net
+   SDFHx1            4      extra or delayed register
+   SDFHx2            2      register with a heavier load
+   ICGx1             1      gated clock for new registers
+   ================  =====  =========================================
+
+Every input of a spare cell is on a tie-low cell (TIELOx1), twelve inputs
+to each, so that a cluster holds eight tie cells beside its forty spares.
+Outputs are left open, and spares and their tie nets are ``dont_touch``, so
+that repair and the clock tree builder leave them alone. The spare flops'
+clock pins are tied low as well and are not sinks of the clock tree. A
+``dont_touch`` flop on the tree stops the tree builder, and a flop on it
+would draw clock power with nothing to do. A fix that uses a spare flop
+connects its clock pin to the nearest leaf net of the tree by metal.
+
+The count is about 2% of each level's placed standard cells in release 1.0.
+
+.. table:: Spare count
+
+   ======  =============  ====  ========  ======  ==========  ==========
+   Level   Placed cells   2%    Clusters  Spares  Tie cells   Share
+   ======  =============  ====  ========  ======  ==========  ==========
+   Engine  31,968         639   16        640     128         2.0%
+   Top     28,398         568   14        560     112         2.0%
+   ======  =============  ====  ========  ======  ==========  ==========
+
+The placed cells are those of the sign-off runs S6 (engine) and TS10 (top),
+taps and fill aside. Each engine instance carries its own spares, because
+they sit inside the hard partition.
+
+14.2 Placement and reach
+------------------------
+
+The flow places the clusters after global placement and before the clock
+tree, by the registers' places. The first cluster sits at the register
+nearest the median of all registers, and each further one at the register
+farthest from those already chosen. Rounds then move each cluster to the
+middle of the registers nearest to it, under the Manhattan distance, and
+the round with the smallest farthest distance is kept. Each cluster is
+finally set on its nearest register, which keeps it off the macros, and is
+named after the region that holds most of the registers it serves.
+
+.. table:: Spare regions
+
+   ======  ===========  ========================================================
+   Level   Region       Registers
+   ======  ===========  ========================================================
+   Engine  acs          ACS array, metric banks and shuffle, issue, branch
+                        metrics, start state (``u_trellis``, ``u_bmu``,
+                        ``u_startsel``)
+   Engine  traceback    tracebacks, CRC and survivor memory (``u_traceback``,
+                        ``u_crc``, ``u_survivor``)
+   Engine  control      control, soft buffer and BIST, and the rest
+   Top     spine        the band between the engine rows and the channels
+   Top     bay          west of the upper row and above the spine
+   ======  ===========  ========================================================
+
+The reach is the largest Manhattan distance from a register to the centre
+of its nearest cluster. With n clusters spread evenly over an area A, each
+serves a square of side a = sqrt(A / n), and no point of the square is
+farther than a from its centre.
+
+- Engine: the logic spreads over the core less the macros, 17,588 - 5,382
+  = 12,206 um2, so a = sqrt(12,206 / 16) = 27.6 um. The limit is 30 um,
+  which leaves about 10% for the registers' uneven spread and for
+  legalization.
+- Top: the logic lies in the spine, 629 x 42 um, and the bay, 55 x 132 um,
+  33,700 um2 in all. Each of 14 clusters then serves 2,400 um2, which along
+  the 42 um spine is a length of 57 um, so the farthest point is
+  57 / 2 + 42 / 2 = 49.6 um away. The limit is 50 um.
+
+The floorplan check holds each level to the count, mix, ties and reach
+above, and the top's revision cells to the next section.
+
+14.3 Revision cells
+-------------------
+
+The ID register's VERSION field and the IDCODE's version field come from
+one tie cell per bit, behind the ``lvd_tie_cell`` wrapper, in
+``top_revision``. Synthesis and the layout keep them ``dont_touch``, and the
+layout places the opposite tie cell beside each, named after it with
+``_opposite`` and with its output open. A metal-only change sets a bit by
+moving its loads from one cell to the other. The interface gives the
+fields and their encoding.
+
+14.4 Metal-only change
+----------------------
+
+A metal-only change is a stage on a level's routed database. It reads a
+short list of changes (spare connections, revision bits), takes the used
+spares' inputs off their tie nets, routes the touched nets incrementally and
+writes a new final database and GDS, from which the next change starts. It
+adds, removes, resizes and moves no cell, so that the base layers stay as
+they are.

@@ -39,6 +39,167 @@ proc finish {} {
 }
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+# Each cluster holds the planned mix, every input on a tie cell and every
+# output open. Every register lies within the reach of a cluster's centre,
+# by the Manhattan distance. CHECK_REMOVE_CLUSTER takes one cluster out of
+# the layout as read, to show the check failing.
+proc check_spares {block cluster_count reach_um regions} {
+    global spare_mix spare_tie_master dbu
+    set remove [setting_from_env CHECK_REMOVE_CLUSTER ""]
+    if {$remove ne ""} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {[string match "${remove}_*" [$inst getName]]} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        puts "removed $removed cells of $remove from the layout as read"
+    }
+
+    set expected {}
+    foreach {master kind count} $spare_mix {
+        dict set expected $kind [list $master $count]
+    }
+    set clusters {}
+    set tie_faults {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(spare_([a-z]+)_[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster region kind]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend clusters $cluster [list $kind [[$inst getMaster] getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        if {$kind eq "tie"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                set tied 0
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $spare_tie_master} {
+                            set tied 1
+                        }
+                    }
+                }
+                if {!$tied} {
+                    lappend tie_faults "$name/[[$iterm getMTerm] getName] not tied"
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                lappend tie_faults "$name/[[$iterm getMTerm] getName] drives a load"
+            }
+        }
+    }
+
+    set mix_faults {}
+    set present {}
+    set centres {}
+    dict for {cluster cells} $clusters {
+        regexp {^spare_([a-z]+)_} $cluster -> region
+        dict set present $region 1
+        if {$region ni $regions} {
+            lappend mix_faults "$cluster is in no planned region"
+        }
+        dict for {kind entry} $expected {
+            lassign $entry master count
+            set found [llength [lsearch -all -exact -index 0 $cells $kind]]
+            set right [llength [lsearch -all -exact -index 1 [lsearch -all -inline -exact -index 0 $cells $kind] $master]]
+            if {$found != $count || $right != $count} {
+                lappend mix_faults "$cluster has $found $kind, $right of them $master, plan $count"
+            }
+        }
+        set logic [lsearch -all -inline -not -exact -index 0 $cells tie]
+        lappend centres [list [expr {[tcl::mathop::+ {*}[lmap c $logic {lindex $c 2}]] / [llength $logic]}] \
+                              [expr {[tcl::mathop::+ {*}[lmap c $logic {lindex $c 3}]] / [llength $logic]}]]
+    }
+    set missing [lmap region $regions {expr {[dict exists $present $region] ? [continue] : $region}}]
+
+    set farthest 0.0
+    set farthest_name none
+    set registers 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match "spare_*" $name] || !([string match "SDF*" $master] || [string match "DFF*" $master])} {
+            continue
+        }
+        incr registers
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set reach [expr {$centres eq {} ? 1e9 : [tcl::mathfunc::min {*}[lmap c $centres \
+            {expr {abs($x - [lindex $c 0]) + abs($y - [lindex $c 1])}}]]}]
+        if {$reach > $farthest} {
+            set farthest $reach
+            set farthest_name $name
+        }
+    }
+
+    set spare_cells [tcl::mathop::+ 0 {*}[lmap {cluster cells} $clusters {llength [lsearch -all -inline -not -exact -index 0 $cells tie]}]]
+    verdict spare_clusters [expr {[dict size $clusters] == $cluster_count && $missing eq {}}] \
+        "[dict size $clusters] clusters of $cluster_count planned, $spare_cells spare cells, regions without one: [join $missing { }]"
+    verdict spare_mix [expr {$mix_faults eq {}}] \
+        "[llength $mix_faults] faults [lrange $mix_faults 0 2]"
+    verdict spare_ties [expr {$tie_faults eq {}}] \
+        "[llength $tie_faults] faults [lrange $tie_faults 0 2]"
+    verdict spare_reach [expr {$registers > 0 && $farthest <= $reach_um}] \
+        [format "farthest of %d registers %.2f um from a cluster (%s), limit %.1f" $registers $farthest $farthest_name $reach_um]
+}
+
+# Every revision tie cell drives its bit, with the opposite tie cell beside
+# it and that cell's output open
+proc check_revision {block} {
+    global dbu revision_ties revision_opposite
+    set count 0
+    set faults {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![string match $revision_ties $name]} {
+            continue
+        }
+        incr count
+        set master [[$inst getMaster] getName]
+        set opposite [$block findInst "${name}_opposite"]
+        if {$opposite eq "NULL"} {
+            lappend faults "$name has no opposite"
+            continue
+        }
+        if {[[$opposite getMaster] getName] ne [dict get $revision_opposite $master]} {
+            lappend faults "${name}_opposite is [[$opposite getMaster] getName]"
+        }
+        set a [$inst getBBox]
+        set b [$opposite getBBox]
+        set apart [expr {(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double($dbu)}]
+        if {$apart > 2.0} {
+            lappend faults [format "%s_opposite is %.2f um away" $name $apart]
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+                    lappend faults "$name drives nothing"
+                }
+            }
+        }
+        foreach iterm [$opposite getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                lappend faults "${name}_opposite drives a load"
+            }
+        }
+    }
+    verdict revision_ties [expr {$count == 12 && $faults eq {}}] \
+        "$count revision tie cells of 12, [llength $faults] faults [lrange $faults 0 2]"
+}
+
+# ==============================================================================
 # Top floorplan
 # ==============================================================================
 if {$level eq "top"} {
@@ -171,6 +332,9 @@ if {$level eq "top"} {
     }
     verdict top_pin_edges [expr {$wrong_edge eq {}}] \
         "[llength $wrong_edge] pins off their edge (results east, all others west) [lrange $wrong_edge 0 3]"
+
+    check_spares $block $top_spare_clusters $top_spare_reach_um $top_spare_regions
+    check_revision $block
     finish
 }
 
@@ -513,6 +677,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 set scan_flops 0
 set unchained {}
 foreach inst [$block getInsts] {
+    if {[string match "spare_*" [$inst getName]]} {
+        continue
+    }
     if {[string match "SDF*" [[$inst getMaster] getName]]} {
         incr scan_flops
         if {![dict exists $seen [$inst getName]]} {
@@ -527,5 +694,7 @@ set spread [expr {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {
 verdict scan_chains [expr {$chain_faults eq {} && $unchained eq {}}] \
     "$scan_flops scan flops, [llength $unchained] outside the chains, faults: [join [lrange $chain_faults 0 3] {; }]"
 verdict scan_balance [expr {$spread <= 1}] "lengths [join $chain_lengths { }]"
+
+check_spares $block $spare_clusters $spare_reach_um $spare_regions
 
 finish

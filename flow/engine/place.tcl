@@ -21,6 +21,12 @@ unset_dont_touch [get_nets $scan_enable_port]
 # ------------------------------------------------------------------------------
 source flow/engine/scan_stitch.tcl
 source flow/engine/scan_enable_tree.tcl
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+source flow/engine/spares.tcl
+
 write_db  $out_dir/3_1_global.odb
 write_def $out_dir/3_1_global.def
 

@@ -176,6 +176,42 @@ set max_wire_um             90
 set dont_use_cells          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+# Forty cells a cluster, for the gate-level fixes that this logic makes
+# likely. The library has no mux cell, so AO22 with a spare inverter on the
+# select serves as a 2:1 mux. Both scan flop sizes in the design are there.
+set spare_mix {
+    NAND2x1_ASAP7_75t_R  nand2  6
+    NOR2x1_ASAP7_75t_R   nor2   6
+    INVx1_ASAP7_75t_R    inv1   4
+    INVx2_ASAP7_75t_R    inv2   2
+    AOI21x1_ASAP7_75t_R  aoi21  3
+    OAI21x1_ASAP7_75t_R  oai21  3
+    XOR2x1_ASAP7_75t_R   xor2   3
+    AO22x1_ASAP7_75t_R   ao22   2
+    BUFx2_ASAP7_75t_R    buf2   2
+    BUFx4_ASAP7_75t_R    buf4   2
+    SDFHx1_ASAP7_75t_R   sdfh1  4
+    SDFHx2_ASAP7_75t_R   sdfh2  2
+    ICGx1_ASAP7_75t_R    icg    1
+}
+set spare_tie_master        TIELOx1_ASAP7_75t_R
+set spare_tie_fanout        12
+set spare_rows              4
+
+# Sixteen clusters are 2% of the engine's placed cells. Each register lies
+# within the reach of one, measured from the cluster's centre.
+set spare_clusters          16
+set spare_reach_um          30.0
+set spare_regions           {acs traceback control}
+set spare_region_patterns   {
+    acs        {u_trellis.* u_bmu.* u_startsel.*}
+    traceback  {u_traceback.* u_crc.* u_survivor.*}
+    control    {*}
+}
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 set scan_chain_count        4

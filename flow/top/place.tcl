@@ -26,6 +26,12 @@ unset_dont_touch [get_nets $top_scan_en]
 # ------------------------------------------------------------------------------
 source flow/top/scan_stitch.tcl
 source flow/top/scan_enable_tree.tcl
+
+# ------------------------------------------------------------------------------
+# Spare cells and revision tie cells
+# ------------------------------------------------------------------------------
+source flow/top/spares.tcl
+
 write_db  $top_out/3_1_global.odb
 write_def $top_out/3_1_global.def
 

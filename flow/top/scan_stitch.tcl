@@ -125,10 +125,11 @@ foreach bterm [$block getBTerms] {
     dict set engine_inputs $chain $iterm
 }
 
-set engine_master [[[lindex [dict values $engine_inputs] 0] getInst] getMaster]
-set engine_chains [llength [lsearch -all -glob [lmap mterm [$engine_master getMTerms] {$mterm getName}] "scan_in*"]]
-set netlist_file  [open $engine_views/[$engine_master getName].v]
-set engine_flops  [regexp -all {\mSDF[HL]x\d+_ASAP7_75t_\w+\s} [read $netlist_file]]
+set engine_block  [[[lindex [dict values $engine_inputs] 0] getInst] getMaster]
+set engine_chains [llength [lsearch -all -glob [lmap mterm [$engine_block getMTerms] {$mterm getName}] "scan_in*"]]
+set netlist_file  [open $engine_views/[$engine_block getName].v]
+# The engine's spare flops stay off its chains
+set engine_flops  [regexp -all {\mSDF[HL]x\d+_ASAP7_75t_\w+\s+(?!\s|spare_)} [read $netlist_file]]
 close $netlist_file
 set engine_chain_flops [expr {($engine_flops + $engine_chains - 1) / $engine_chains}]
 

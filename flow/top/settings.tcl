@@ -101,6 +101,17 @@ set top_max_wire_um     120
 set top_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+# The engine's cluster mix serves the top too. Fourteen clusters are 2% of
+# the top's placed cells.
+set top_spare_clusters  14
+set top_spare_reach_um  50.0
+set top_spare_regions   {spine bay}
+set revision_ties       {u_revision.*u_tie}
+set revision_opposite   {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 # Chains 0 to 31 run through the engines, with core_clk flops of the top in
