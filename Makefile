@@ -27,6 +27,7 @@ design_bench = $(shell $(PYTHON) scripts/design_query.py $(1) bench-files)
 ENGINE_RTL   := $(call design_files,$(ENGINE_DESIGN))
 TOP_RTL      := $(call design_files,$(TOP_DESIGN))
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
+CELL_MODELS  := $(sort $(wildcard tb/models/*_model.sv))
 TEST_CASES   := $(sort $(wildcard tests/cases/*))
 
 ENGINE_FUNC_SDC := constraints/lvd_engine.func.sdc
@@ -55,8 +56,8 @@ ENGINE_PARAMS :=
 # Stage inputs
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of its inputs, or its settings, change.
-INPUTS_lint-engine          := $(ENGINE_RTL) $(MACRO_MODELS) tb/models/icg_model.sv
-INPUTS_lint-top             := $(TOP_RTL) $(MACRO_MODELS) tb/models/icg_model.sv
+INPUTS_lint-engine          := $(ENGINE_RTL) $(MACRO_MODELS) $(CELL_MODELS)
+INPUTS_lint-top             := $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS)
 INPUTS_sim-engine           := tools/bench_verdict.sh $(ENGINE_DESIGN) $(ENGINE_RTL) $(MACRO_MODELS) $(call design_bench,$(ENGINE_DESIGN)) $(TEST_CASES)
 INPUTS_sim-top              := tools/bench_verdict.sh $(TOP_DESIGN) $(TOP_RTL) $(MACRO_MODELS) $(call design_bench,$(TOP_DESIGN)) $(TEST_CASES)
 INPUTS_synth-engine         := $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl
@@ -69,7 +70,8 @@ INPUTS_outline-engine       := $(ENGINE_NETLIST) $(ENGINE_COMMON_SCRIPTS) $(addp
 INPUTS_floorplan-engine     := $(ENGINE_NETLIST) $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
                                $(addprefix flow/engine/,floorplan.tcl scan_swap.tcl macros.tcl pin_regions.tcl pdn.tcl pins.tcl)
 INPUTS_place-engine         := $(ENGINE_DIR)/2_floorplan.odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
-                               $(addprefix flow/engine/,place.tcl scan_stitch.tcl scan_enable_tree.tcl region_adopt.tcl)
+                               $(addprefix flow/engine/,place.tcl scan_stitch.tcl scan_enable_tree.tcl region_adopt.tcl spares.tcl) \
+                               flow/common/spare_cells.tcl
 INPUTS_cts-engine           := $(ENGINE_DIR)/3_place.odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
                                $(addprefix flow/engine/,cts.tcl region_adopt.tcl)
 INPUTS_grt-engine           := $(ENGINE_DIR)/4_cts.odb $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
@@ -90,7 +92,8 @@ INPUTS_floorplan-top        := $(TOP_NETLIST) $(TOP_ENGINE)/lvd_engine.lef flow/
                                flow/top/settings.tcl flow/top/floorplan.tcl
 INPUTS_grid-top             := $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON_SCRIPTS) flow/top/pdn.tcl
 INPUTS_place-top            := $(TOP_DIR)/2_grid.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) \
-                               $(addprefix flow/top/,place.tcl scan_swap.tcl scan_stitch.tcl scan_enable_tree.tcl) \
+                               $(addprefix flow/top/,place.tcl scan_swap.tcl scan_stitch.tcl scan_enable_tree.tcl spares.tcl) \
+                               flow/common/spare_cells.tcl \
                                $(TOP_ENGINE)/lvd_engine.v
 INPUTS_cts-top              := $(TOP_DIR)/3_place.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/cts.tcl
 INPUTS_grt-top              := $(TOP_DIR)/4_cts.odb $(TOP_SDCS) $(TOP_COMMON_SCRIPTS) flow/top/global_route.tcl
@@ -173,8 +176,17 @@ check-floorplan: $(ENGINE_PLACED)
 	CHECK_PLACED_DEF=$(ENGINE_DIR)/$(CHECK_PLACED_STAGE).def \
 	    openroad -exit scripts/check_floorplan.tcl
 
-# The top's outline, engines, channels, keep-out, bumps and pin edges, on the
-# final layout
+# The same check on the placed engine with one spare cluster taken out must
+# fail on the cluster count and the reach
+check-floorplan-bad: $(ENGINE_PLACED)
+	! CHECK_REMOVE_CLUSTER=spare_acs_3 CHECK_FLOORPLAN_DEF=$(ENGINE_DIR)/2_floorplan.def \
+	    CHECK_PLACED_DEF=$(ENGINE_PLACED) openroad -exit scripts/check_floorplan.tcl \
+	    > $(ENGINE_DIR)/reports/check_floorplan_bad.txt 2>&1
+	grep '^FAIL  spare_clusters' $(ENGINE_DIR)/reports/check_floorplan_bad.txt
+	grep '^FAIL  spare_reach' $(ENGINE_DIR)/reports/check_floorplan_bad.txt
+
+# The top's outline, engines, channels, keep-out, bumps, pin edges, spares
+# and revision cells, on the final layout
 check-floorplan-top: $(TOP_FINAL).def
 	CHECK_LEVEL=top CHECK_TOP_DEF=$(TOP_FINAL).def openroad -exit scripts/check_floorplan.tcl
 
@@ -235,7 +247,7 @@ $(FLOW_DIR)/early/barisal_lvd.passed: $(STAMPS)/early-top.sha
 # ----------------------------------------------------------------------------
 .PHONY: all engine top model cases-check lint sim-engine sim-top synth-engine synth-top outline-engine \
         floorplan-engine place-engine cts-engine grt-engine route-engine eco-engine gds-engine views-engine report-engine abstract-engine check-placed-engine \
-        floorplan-top check-floorplan check-floorplan-top pictures-engine pictures-top equivalence-engine early sizing ci signoff signoff-engine \
+        floorplan-top check-floorplan check-floorplan-bad check-floorplan-top pictures-engine pictures-top equivalence-engine early sizing ci signoff signoff-engine \
         signoff-top clean FORCE
 
 TOP_READY := $(wildcard rtl/top/barisal_lvd.sv)
@@ -310,6 +322,7 @@ signoff-own:
 	$(MAKE) -k bist-gatesim bist-gatesim-bad || status=1; \
 	$(MAKE) -k mutant-proofs || status=1; \
 	$(MAKE) check-floorplan CHECK_PLACED_STAGE=3_place || status=1; \
+	$(MAKE) check-floorplan-bad || status=1; \
 	$(MAKE) check-floorplan-top || status=1; \
 	exit $$status
 
