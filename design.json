@@ -4,6 +4,7 @@
     "rtl/common/lvd_sync.sv",
     "rtl/common/lvd_reset_sync.sv",
     "rtl/common/lvd_clock_gate.sv",
+    "rtl/common/lvd_tie_cell.sv",
     "rtl/engine/lvd_engine_pkg.sv",
     "rtl/engine/lvd_ram_256x32.sv",
     "rtl/engine/lvd_ram_256x128.sv",
@@ -26,7 +27,7 @@
   ],
   "bench": {
     "top": "barisal_lvd_tb",
-    "files": ["tb/models/icg_model.sv", "tb/barisal_lvd_tb*.sv"],
+    "files": ["tb/models/*_model.sv", "tb/barisal_lvd_tb*.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 35,

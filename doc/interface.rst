@@ -196,8 +196,9 @@ nothing. ``pstrb`` selects the bytes written. ``pprot`` is ignored.
    ======  ==========  ====  ============  =========================================
    Offset  Name        Type  Reset         Fields
    ======  ==========  ====  ============  =========================================
-   0x000   ID          RO    0x4C56_010P   block identification, version 1.0,
-                                           bits 3:0 the engines' LIST_ACS (P)
+   0x000   ID          RO    0x4C56_011P   bits 31:16 block code 0x4C56;
+                                           bits 11:4 VERSION (5.1); bits 3:0 the
+                                           engines' LIST_ACS (P); other bits 0
    0x004   CTRL        RW    0x0000_FF01   bit 0 ENABLE: take new candidates;
                                            bits 15:8 ENGINE_MASK: engines that may
                                            receive candidates; other bits read 0
@@ -219,6 +220,29 @@ ENABLE = 0 holds ``llr_ready`` low at the next first beat. A candidate whose
 first beat has been accepted completes. ENGINE_MASK = 0 with ENABLE = 1
 leaves candidates waiting in the top.
 
+5.1 Version fields
+------------------
+
+The ID register's VERSION field and the IDCODE's version field give the
+release of the silicon. Each of their bits is driven by a tie cell of its
+own, with the opposite tie cell placed beside it, so that a metal-only change
+can set either field to any value. The fields are encoded as the table below
+gives.
+
+.. table:: Version fields
+
+   ========  ============  =====  ======================================  ===========
+   Field     Register      Width  Encoding                                Release 1.1
+   ========  ============  =====  ======================================  ===========
+   VERSION   ID 11:4       8      major in bits 11:8, minor in bits 7:4   0x11
+                                  (release 1.0 read 0x10)
+   version   IDCODE 31:28  4      releases counted from 1 (release 1.0    2
+                                  read 1)
+   ========  ============  =====  ======================================  ===========
+
+Release 1.1 therefore reads ID = 0x4C56_0118 with P = 8, and IDCODE =
+0x2B1D_0001.
+
 6 Test access port
 ==================
 
@@ -233,7 +257,10 @@ register that captures 0001. It has no boundary-scan register.
    ======  ============  ======  =============================================
    Code    Name          Length  Data register
    ======  ============  ======  =============================================
-   0001    IDCODE        32      0x1B1D_0001, selected in Test-Logic-Reset
+   0001    IDCODE        32      0x2B1D_0001 in release 1.1 (bits 31:28
+                                 version, 5.1; bits 27:12 part 0xB1D0; bits
+                                 11:1 manufacturer 0; bit 0 1), selected in
+                                 Test-Logic-Reset
    0100    BIST_CTRL     9       bits 7:0 engine mask, bit 8 mode
    0101    BIST_STATUS   98      bit 0 done, bit 1 abort, bits 97:2 fail flags
                                  (engine e's 12 flags at 12e+13:12e+2)

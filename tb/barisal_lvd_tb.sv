@@ -29,8 +29,10 @@ module barisal_lvd_tb;
     localparam logic [11:0] ADDR_OUTCOMES   = 12'h010;
 
     localparam logic [31:0] CTRL_DEFAULT    = 32'h0000_FF01;
-    localparam logic [31:0] ID_UPPER        = 32'h4C56_0100;
-    localparam logic [31:0] IDCODE_VALUE    = 32'h1B1D_0001;
+    localparam logic [15:0] ID_BLOCK        = 16'h4C56;
+    localparam logic [7:0]  ID_VERSION      = 8'h11;
+    localparam logic [3:0]  IDCODE_VERSION  = 4'h2;
+    localparam logic [15:0] IDCODE_PART     = 16'hB1D0;
 
     localparam logic [3:0]  IR_IDCODE       = 4'b0001;
     localparam logic [3:0]  IR_BIST_CTRL    = 4'b0100;
@@ -820,15 +822,27 @@ module barisal_lvd_tb;
             report_error($sformatf("refused read of 0x%03h returned %h", address, data));
     endtask
 
+    // Each field is judged alone, so that an error names the field
+    function automatic void check_id_fields(input logic [31:0] id, input string when);
+        if (id[31:16] !== ID_BLOCK)
+            report_error($sformatf("ID %s reads %h: block code (bits 31:16) is %h, expected %h",
+                                   when, id, id[31:16], ID_BLOCK));
+        if (id[15:12] !== 4'h0)
+            report_error($sformatf("ID %s reads %h: bits 15:12 are %h, expected 0", when, id, id[15:12]));
+        if (id[11:4] !== ID_VERSION)
+            report_error($sformatf("ID %s reads %h: VERSION (bits 11:4) is %h, expected %h",
+                                   when, id, id[11:4], ID_VERSION));
+        if (id[3:0] !== 4'd4 && id[3:0] !== 4'd8)
+            report_error($sformatf("ID %s reads %h: LIST_ACS (bits 3:0) is %h, expected 4 or 8", when, id, id[3:0]));
+    endfunction
+
     task automatic read_list_acs();
         logic [31:0] id;
         apb_read(ADDR_ID, id);
+        check_id_fields(id, "at start");
         list_acs = int'(id[3:0]);
-        if (list_acs != 4 && list_acs != 8) begin
-            report_error($sformatf("ID reads %h: LIST_ACS must be 4 or 8", id));
-            if (list_acs == 0)
-                list_acs = 8;
-        end
+        if (list_acs == 0)
+            list_acs = 8;
     endtask
 
     // Counters may lag by eight APB and four core cycles.
@@ -927,13 +941,26 @@ module barisal_lvd_tb;
         bist_ctrl_known = 1'b0;
     endtask
 
-    task automatic check_idcode(input bit load_instruction);
+    function automatic void check_idcode_fields(input logic [31:0] idcode, input string when);
+        if (idcode[31:28] !== IDCODE_VERSION)
+            report_error($sformatf("IDCODE %s reads %h: version (bits 31:28) is %h, expected %h",
+                                   when, idcode, idcode[31:28], IDCODE_VERSION));
+        if (idcode[27:12] !== IDCODE_PART)
+            report_error($sformatf("IDCODE %s reads %h: part number (bits 27:12) is %h, expected %h",
+                                   when, idcode, idcode[27:12], IDCODE_PART));
+        if (idcode[11:1] !== 11'd0)
+            report_error($sformatf("IDCODE %s reads %h: manufacturer (bits 11:1) is %h, expected 000",
+                                   when, idcode, idcode[11:1]));
+        if (idcode[0] !== 1'b1)
+            report_error($sformatf("IDCODE %s reads %h: bit 0 is %b, expected 1", when, idcode, idcode[0]));
+    endfunction
+
+    task automatic check_idcode(input bit load_instruction, input string when);
         logic [127:0] captured;
         if (load_instruction)
             tap_load_ir(IR_IDCODE);
         tap_scan(1'b0, 32, {96'd0, 32'($urandom)}, captured);
-        if (captured[31:0] !== IDCODE_VALUE)
-            report_error($sformatf("IDCODE reads %h, expected %h", captured[31:0], IDCODE_VALUE));
+        check_idcode_fields(captured[31:0], when);
     endtask
 
     task automatic check_bypass(input logic [3:0] code);
@@ -958,6 +985,8 @@ module barisal_lvd_tb;
             pattern[PAST_END +: 9] = 9'd0;
         tap_load_ir(code);
         tap_scan(1'b0, length + PAST_END, pattern, captured);
+        if (code == IR_IDCODE)
+            check_idcode_fields(captured[31:0], "in the length scan");
         if (captured[length +: PAST_END] !== pattern[PAST_END-1:0])
             report_error($sformatf("instruction %b: the %0d bits after bit %0d read %h, not the tdi bits %h",
                                    code, PAST_END, length - 1, captured[length +: PAST_END], pattern[PAST_END-1:0]));
@@ -976,15 +1005,14 @@ module barisal_lvd_tb;
         if (captured[3:0] !== 4'b0001)
             report_error($sformatf("paused IR scan captured %b", captured[3:0]));
         tap_scan_paused(1'b0, 32, 13, {96'd0, 32'($urandom)}, captured);
-        if (captured[31:0] !== IDCODE_VALUE)
-            report_error($sformatf("paused IDCODE scan reads %h", captured[31:0]));
+        check_idcode_fields(captured[31:0], "in a paused scan");
 
         // Select-IR-Scan to Test-Logic-Reset selects IDCODE again
         tap_load_ir(IR_BYPASS);
         repeat (3)
             tap_step(1'b1, 1'($urandom), sample);
         tap_step(1'b0, 1'b0, sample);
-        check_idcode(1'b0);
+        check_idcode(1'b0, "after Select-IR-Scan to Test-Logic-Reset");
     endtask
 
     task automatic tck_stop();
@@ -1015,7 +1043,7 @@ module barisal_lvd_tb;
         tap_shift(4, 0, {124'd0, IR_IDCODE}, captured);
         if (captured[3:0] !== 4'b0001)
             report_error($sformatf("first IR scan after a TAP reset captured %b", captured[3:0]));
-        check_idcode(1'b0);
+        check_idcode(1'b0, "loaded after a trst_n reset");
     endtask
 
     // ========================================================================
@@ -1391,6 +1419,7 @@ module barisal_lvd_tb;
         int          phase_start;
         int          waited;
         real         apb_reset_ns;
+        logic [31:0] data;
 
         load_vectors("top_workload.hex", record_limit(0));
 
@@ -1487,6 +1516,8 @@ module barisal_lvd_tb;
             waited++;
         end while (pready !== 1'b1 && waited < 20);
         apb_check(ADDR_CTRL, CTRL_DEFAULT, 32'hFFFF_FFFF);
+        apb_read(ADDR_ID, data);
+        check_id_fields(data, "after an APB reset");
         wait_stream(400000);
         wait_drain(40000);
         for (int serial = phase_start; serial < candidate_count; serial++)
@@ -1500,7 +1531,7 @@ module barisal_lvd_tb;
         start_stream(next, 16);
         tap_reset_stopped_clock();
         tap_reset_by_tms();
-        check_idcode(1'b0);
+        check_idcode(1'b0, "after a TAP reset by tms");
         check_tap_paths();
         wait_stream(400000);
         wait_drain(40000);
@@ -1527,8 +1558,7 @@ module barisal_lvd_tb;
 
         // Reset values
         apb_read(ADDR_ID, data);
-        if (data[31:4] !== ID_UPPER[31:4] || (data[3:0] != 4'd4 && data[3:0] != 4'd8))
-            report_error($sformatf("ID reads %h, expected 0x4C56010P", data));
+        check_id_fields(data, "after the APB reset");
         list_acs = int'(data[3:0]);
         apb_check(ADDR_CTRL, CTRL_DEFAULT, 32'hFFFF_FFFF);
         apb_check(ADDR_STATUS, 32'd0, 32'h0001_FFFF);
@@ -1545,7 +1575,11 @@ module barisal_lvd_tb;
         apb_check_refused(1'b1, ADDR_STATUS);
         apb_check_refused(1'b1, ADDR_CANDIDATES);
         apb_check_refused(1'b1, ADDR_OUTCOMES);
-        apb_check(ADDR_ID, ID_UPPER | list_acs, 32'hFFFF_FFFF);
+        apb_read(ADDR_ID, data);
+        check_id_fields(data, "after refused writes");
+        if (data[3:0] !== 4'(list_acs))
+            report_error($sformatf("ID after refused writes reads %h: LIST_ACS (bits 3:0) is %h, expected %h",
+                                   data, data[3:0], 4'(list_acs)));
         apb_check(ADDR_CTRL, CTRL_DEFAULT, 32'hFFFF_FFFF);
         apb_check(ADDR_CANDIDATES, 32'd0, 32'hFFFF_FFFF);
         apb_check(ADDR_OUTCOMES, 32'd0, 32'hFFFF_FFFF);
@@ -1731,8 +1765,8 @@ module barisal_lvd_tb;
 
         // TAP basics
         tap_enter_idle();
-        check_idcode(1'b0);
-        check_idcode(1'b1);
+        check_idcode(1'b0, "after the power-on TAP reset");
+        check_idcode(1'b1, "loaded");
         check_dr_length(IR_IDCODE, 32);
         check_dr_length(IR_BIST_CTRL, 9);
         check_dr_length(IR_BIST_STATUS, 98);
@@ -1918,7 +1952,7 @@ module barisal_lvd_tb;
             report_error("bist_faults: no macro fault is planted");
 
         tap_enter_idle();
-        check_idcode(1'b1);
+        check_idcode(1'b1, "loaded");
         for (int mode = 0; mode < 2; mode++)
             bist_expect(8'hFF, 1'(mode));
         bist_expect(8'(1 << engine), 1'b1);

@@ -82,6 +82,14 @@ module barisal_lvd (
     logic [7:0][3:0] list_acs;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    logic [7:0] id_version;
+    logic [3:0] tap_version;
+
+    top_revision u_revision (
+        .id_version  (id_version),
+        .tap_version (tap_version)
+    );
+
     top_apb u_apb (
         .pclk              (pclk),
         .apb_rst_n         (apb_rst_n),
@@ -107,7 +115,8 @@ module barisal_lvd (
         .count_error       (count_error),
         .count_pass        (count_pass),
         .count_fail        (count_fail),
-        .list_acs          (list_acs[0])
+        .list_acs          (list_acs[0]),
+        .id_version        (id_version)
     );
 
     // ------------------------------------------------------------------------
@@ -246,6 +255,7 @@ module barisal_lvd (
         .tms          (tms),
         .tdi          (tdi),
         .tdo          (tdo),
+        .tap_version  (tap_version),
         .tlr          (tlr),
         .bist_ctrl    (bist_ctrl),
         .bist_request (bist_request),

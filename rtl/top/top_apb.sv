@@ -33,7 +33,8 @@ module top_apb (
     input  logic        count_error,
     input  logic        count_pass,
     input  logic        count_fail,
-    input  logic [3:0]  list_acs
+    input  logic [3:0]  list_acs,
+    input  logic [7:0]  id_version
 );
 
     localparam logic [11:0] ADDRESS_ID         = 12'h000;
@@ -41,7 +42,7 @@ module top_apb (
     localparam logic [11:0] ADDRESS_STATUS     = 12'h008;
     localparam logic [11:0] ADDRESS_CANDIDATES = 12'h00c;
     localparam logic [11:0] ADDRESS_OUTCOMES   = 12'h010;
-    localparam logic [31:0] ID_VALUE           = 32'h4c56_0100;
+    localparam logic [15:0] ID_BLOCK           = 16'h4c56;
 
     // ------------------------------------------------------------------------
     // Core counters
@@ -164,7 +165,7 @@ module top_apb (
 
     always_comb begin
         case (paddr)
-            ADDRESS_ID:         read_value = ID_VALUE | {28'd0, list_acs};
+            ADDRESS_ID:         read_value = {ID_BLOCK, 4'd0, id_version, list_acs};
             ADDRESS_CTRL:       read_value = {16'd0, ctrl_mask_q, 7'd0, ctrl_enable_q};
             ADDRESS_STATUS:     read_value = {15'd0, core_in_reset_apb, status_view[15:0]};
             ADDRESS_CANDIDATES: read_value = status_view[47:16];

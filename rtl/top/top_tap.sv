@@ -8,6 +8,7 @@ module top_tap (
     input  logic        tms,
     input  logic        tdi,
     output logic        tdo,
+    input  logic [3:0]  tap_version,
 
     output logic        tlr,
     output logic [8:0]  bist_ctrl,
@@ -38,7 +39,7 @@ module top_tap (
     localparam logic [3:0]  IR_IDCODE      = 4'b0001;
     localparam logic [3:0]  IR_BIST_CTRL   = 4'b0100;
     localparam logic [3:0]  IR_BIST_STATUS = 4'b0101;
-    localparam logic [31:0] IDCODE_VALUE   = 32'h1b1d_0001;
+    localparam logic [27:0] IDCODE_PART    = 28'hb1d_0001;
 
     // Every flop here takes trst_n asynchronously and is kept out of the
     // scan chains, so that test access works with tck stopped and from the
@@ -130,7 +131,7 @@ module top_tap (
 
     always_comb begin
         if (select_idcode) begin
-            dr_capture = {66'd0, IDCODE_VALUE};
+            dr_capture = {66'd0, tap_version, IDCODE_PART};
             dr_top     = 7'd31;
         end else if (select_ctrl) begin
             dr_capture = {89'd0, bist_ctrl};

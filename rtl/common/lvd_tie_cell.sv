@@ -1,0 +1,21 @@
+// ============================================================================
+// lvd_tie_cell.sv: tie cell wrapper for metal-programmable constants
+// ============================================================================
+
+module lvd_tie_cell #(
+    parameter bit VALUE = 1'b0
+) (
+    output logic value
+);
+
+    if (VALUE) begin : g_high
+        TIEHIx1_ASAP7_75t_R u_tie (
+            .H (value)
+        );
+    end else begin : g_low
+        TIELOx1_ASAP7_75t_R u_tie (
+            .L (value)
+        );
+    end
+
+endmodule

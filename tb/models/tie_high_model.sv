@@ -1,0 +1,11 @@
+// ============================================================================
+// tie_high_model.sv: behavioral tie-high cell for RTL simulation
+// ============================================================================
+
+module TIEHIx1_ASAP7_75t_R (
+    output logic H
+);
+
+    assign H = 1'b1;
+
+endmodule

@@ -1,0 +1,11 @@
+// ============================================================================
+// tie_low_model.sv: behavioral tie-low cell for RTL simulation
+// ============================================================================
+
+module TIELOx1_ASAP7_75t_R (
+    output logic L
+);
+
+    assign L = 1'b0;
+
+endmodule
