@@ -40,7 +40,7 @@ $(CHECK_CELLS)/ready: scripts/xcheck/cell_models.sh
 # ----------------------------------------------------------------------------
 # X check after reset
 # ----------------------------------------------------------------------------
-XCHECK_RTL_MODELS := $(MACRO_MODELS) tb/models/icg_model.sv
+XCHECK_RTL_MODELS := $(MACRO_MODELS) $(CELL_MODELS)
 
 $(CHECKS_DIR)/xcheck/lvd_engine_rtl/passed: $(ENGINE_RTL) $(XCHECK_RTL_MODELS) tests/own/xcheck_engine_tb.sv
 	@rm -rf $(@D) && mkdir -p $(@D)

@@ -66,8 +66,13 @@ foreach module [setting SYNTH_BLACKBOX] {
 read_rtl {*}$read_options {*}$sources
 link_design $top
 
-# An always-enabled clock gate would be dropped without this.
+# An always-enabled clock gate would be dropped without this, and a revision
+# bit would become a shared constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
+set revision_ties [get_cells -quiet -hierarchical *u_revision*u_tie]
+if {[llength $revision_ties] > 0} {
+    set_dont_touch $revision_ties
+}
 
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 

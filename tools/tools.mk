@@ -11,7 +11,7 @@ EQCHECK ?= eqcheck
 # Lint
 # ----------------------------------------------------------------------------
 # Kit cells and macros are declared by their models, which are not judged.
-LINT_MODELS := tb/models/icg_model.sv $(MACRO_MODELS)
+LINT_MODELS := $(CELL_MODELS) $(MACRO_MODELS)
 
 # $(call lint,DESIGN,OUT)
 define lint
@@ -185,6 +185,47 @@ $(ENGINE_DIR)/checks/placed.passed: $(STAMPS)/check-placed-engine.sha
 	$(ENGINE_LAYOUT_ENV) $(LAYPNR) --no-guess --run-record $(ENGINE_DIR)/checks/placed.json \
 	    -exit tools/check_placed.tcl > $(ENGINE_DIR)/checks/placed.log 2>&1
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Metal-only change trial
+# ----------------------------------------------------------------------------
+# The stage reads a level's final database and writes below ECO_TRIAL_DIR
+# alone.
+# $(call metal_eco,LEVEL,START,ENV,CHANGES,OUT)
+define metal_eco
+	@test -f $(2) || { echo "metal_eco: no start database $(2)"; false; }
+	@rm -rf $(5) && mkdir -p $(5)/logs
+	$(3) METAL_ECO_START=$(2) METAL_ECO_CHANGES=$(4) METAL_ECO_OUT=$(5) METAL_ECO_THREADS=$(THREADS) \
+	    $(LAYPNR) -exit flow/$(1)/metal_eco.tcl > $(5)/logs/metal_eco.log 2>&1 \
+	    || { grep -A4 '^Error' $(5)/logs/metal_eco.log; false; }
+	cat $(5)/reports/metal_eco.txt
+endef
+
+eco-trial-layout-engine:
+	$(call metal_eco,engine,$(ENGINE_FINAL).odb,$(ENGINE_LAYOUT_ENV),$(ECO_TRIAL)/engine.changes,$(ECO_TRIAL_DIR)/lvd_engine)
+
+eco-trial-layout-top:
+	$(call metal_eco,top,$(TOP_FINAL).odb,$(TOP_LAYOUT_ENV),$(ECO_TRIAL)/top.changes,$(ECO_TRIAL_DIR)/barisal_lvd)
+
+# A change that would move a cell, and one that leaves a spare's input
+# open, must both be refused.
+ECO_BAD_DIR := $(ECO_TRIAL_DIR)/bad
+
+eco-trial-bad:
+	@test -f $(ENGINE_FINAL).odb || { echo "metal_eco: no start database $(ENGINE_FINAL).odb"; false; }
+	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	printf 'rebuffer densest\nplace spare_acs_0_inv1_0 10 10\n' > $(ECO_BAD_DIR)/move.changes
+	printf 'disconnect spare_acs_0_nand2_0/A\n' > $(ECO_BAD_DIR)/open.changes
+	for change in move open; do \
+	    ! $(ENGINE_LAYOUT_ENV) METAL_ECO_START=$(ENGINE_FINAL).odb METAL_ECO_CHANGES=$(ECO_BAD_DIR)/$$change.changes \
+	        METAL_ECO_OUT=$(ECO_BAD_DIR)/$$change METAL_ECO_THREADS=$(THREADS) \
+	        $(LAYPNR) -exit flow/engine/metal_eco.tcl > $(ECO_BAD_DIR)/$$change.log 2>&1 || exit 1; \
+	done
+	grep "'place' is no metal-only change" $(ECO_BAD_DIR)/move.log
+	grep 'input spare_acs_0_nand2_0/A is open' $(ECO_BAD_DIR)/open.log
+	test ! -e $(ECO_BAD_DIR)/move/lvd_engine.odb && test ! -e $(ECO_BAD_DIR)/open/lvd_engine.odb
+
+.PHONY: eco-trial-layout-engine eco-trial-layout-top eco-trial-bad
 
 # ----------------------------------------------------------------------------
 # Equivalence
