@@ -72,6 +72,23 @@ foreach blockage [$block getBlockages] {
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] "keep-out" center white 12
 }
 
+# ------------------------------------------------------------------------------
+# Spare clusters, marked at the centre of their cells
+# ------------------------------------------------------------------------------
+set cluster_sums {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> cluster]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend cluster_sums $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+dict for {cluster places} $cluster_sums {
+    set x [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / double([llength $places]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / double([llength $places]) / $dbu}]
+    gui::add_label $x $y "S" center magenta 12
+}
+
 gui::fit
 save_image -resolution 0.6 -area [list 0 0 $die_w $die_h] $image_file.full.png
 exec convert $image_file.full.png -colors 48 $image_file
