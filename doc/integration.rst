@@ -302,8 +302,9 @@ for 71 bumps).
 
 Power was taken at TT on the workload run of each level's bench, whose
 activity covers every pin. For the engine this is its K = 80 workload, and
-for the top a stream of 120 candidates, in which each engine is counted at
-the power of its own Liberty view. The table below gives the power at that
+for the top a stream of 120 candidates. The engine's Liberty views carry no
+power, so the top's sign-off configuration counts each engine at 85.8 mW,
+the power of run S6 rounded up. The table below gives the power at that
 peak workload.
 
 .. table:: Power at the peak workload
@@ -314,10 +315,55 @@ peak workload.
    one engine, SRAM macros                73.9        S6
    one engine, cells                      11.8        S6
    one engine                             85.7        S6
-   eight engines, by their Liberty views  686.4       TS11
+   eight engines, 85.8 mW each            686.4       TS11
    top's own cells                        6.8         TS11
    block                                  693.2       TS11
    =====================================  ==========  ======
+
+5.5 SRAM power
+--------------
+
+The kit's SRAM views give each macro instance a power of its own at TT.
+Sign-off adds the specification's power for an active macro at 0.9 GHz to
+every instance on top of that, 4.0 mW for a 256x128 and 1.5 mW for a 32x46
+or a 256x32, so the SRAM power of Section 5.4 holds both. The table below
+splits it by macro kind, from the power of each instance in run S6. The
+views' power is the internal, switching and leakage power of the
+instances, of which 46.519 mW is internal power. The sum equals the macro
+power that run S6 reports (73.936 mW).
+
+.. table:: SRAM power of one engine, run S6
+
+   =====================  ===============  =====  =========  ==============  ========
+   Macro                  Use              Count  View (mW)  Specified (mW)  Sum (mW)
+   =====================  ===============  =====  =========  ==============  ========
+   ``fakeram_256x128``    survivor memory  3      7.801      12.0            19.801
+   ``fakeregfile_32x46``  metric banks     8      38.075     12.0            50.075
+   ``fakeram7_256x32``    soft buffer      1      2.560      1.5             4.060
+   total                                   12     48.436     25.5            73.936
+   =====================  ===============  =====  =========  ==============  ========
+
+The engine's Liberty views carry no power. Run TS11 therefore counts each
+engine at 85.8 mW, the power of run S6 as the top's sign-off configuration
+gives it, and the eight engines hold 8 x 48.436 = 387.49 mW of view power.
+
+The chip's power budget takes the specification's SRAM figures alone. The
+table below gives the power of each level with the views' SRAM power
+removed, and the difference as a share of the signed-off power.
+
+.. table:: Power with the specified SRAM figures alone
+
+   ==========  ===============  ========================  ===============  =====  ==========
+   Part        Signed off (mW)  With specified SRAM (mW)  Difference (mW)  Share  Run
+   ==========  ===============  ========================  ===============  =====  ==========
+   one engine  85.74            37.30                     48.44            56.5%  S6
+   block       693.15           305.66                    387.49           55.9%  TS11, S6
+   ==========  ===============  ========================  ===============  =====  ==========
+
+The IR analysis of both runs took the signed-off power (85.7 mW in run S6
+and 693 mW in run TS11), so the IR-drop figures of Section 5.3 are
+conservative by the difference above. No IR analysis was run at the lower
+power.
 
 6 Test
 ======
@@ -430,7 +476,97 @@ issued while the core is in reset. A TAP reset aborts the run and clears
 the status copy to 0. The status copy never shows an earlier run's result
 for the current run.
 
-7 Estimates
+7 ECO provision
+===============
+
+7.1 Spare cells
+---------------
+
+Both levels carry spare cells for metal-only fixes, in clusters of forty:
+six NAND2x1, six NOR2x1, four INVx1, two INVx2, three AOI21x1, three
+OAI21x1, three XOR2x1, two AO22x1 (a 2:1 mux with an inverter), two BUFx2,
+two BUFx4, four SDFHx1, two SDFHx2 and one ICGx1, all RVT. Each cluster
+also holds eight TIELOx1 cells that tie every spare input low, twelve inputs
+to each. Outputs are open. The spare flops' clock pins are tied low too,
+off the clock tree, so a fix that uses one must connect its clock pin to a
+leaf net of the tree.
+
+A spare is named ``spare_<region>_<n>_<kind>_<i>``, for example
+``spare_acs_3_nand2_0``, and a tie cell ``spare_<region>_<n>_tie_<i>``,
+whose output net is ``spare_<region>_<n>_tie_<i>_net``. The kinds are
+``nand2``, ``nor2``, ``inv1``, ``inv2``, ``aoi21``, ``oai21``, ``xor2``,
+``ao22``, ``buf2``, ``buf4``, ``sdfh1``, ``sdfh2`` and ``icg``. Each engine
+instance holds the engine's sixteen clusters, under its own instance name.
+
+The tables below give each cluster's region and the centre at which the
+flow placed it, in the level's own frame, from ``reports/spares.txt`` of
+each level's placement. Every register lies within 30 um (engine) or
+50 um (top) of a cluster's centre, by the Manhattan distance.
+
+The table below gives the engine's clusters, with the count of registers
+nearest to each.
+
+.. table:: Engine spare clusters
+
+   =====================  =========  ======  ======
+   Cluster                Registers  x (um)  y (um)
+   =====================  =========  ======  ======
+   ``spare_acs_0``              619    56.7    38.0
+   ``spare_acs_1``              154    18.3   116.0
+   ``spare_acs_2``              460    57.7    95.6
+   ``spare_acs_3``              240     8.3    56.0
+   ``spare_acs_4``              194    19.7    84.0
+   ``spare_acs_5``              223    44.3   121.4
+   ``spare_acs_6``              447    43.8    64.0
+   ``spare_acs_7``              463    24.2    34.0
+   ``spare_acs_8``              487    40.7    12.8
+   ``spare_control_0``          365    22.6    11.7
+   ``spare_control_1``          414    65.8     6.1
+   ``spare_traceback_0``        274   113.0     3.0
+   ``spare_traceback_1``        293   109.4    39.1
+   ``spare_traceback_2``        320    90.9    17.9
+   ``spare_traceback_3``        247    76.9    38.3
+   ``spare_traceback_4``        371   120.0    15.4
+   =====================  =========  ======  ======
+
+The top's clusters lie along the spine and in the bay, as the table below
+gives.
+
+.. table:: Top spare clusters
+
+   ==================  =========  ======  ======
+   Cluster             Registers  x (um)  y (um)
+   ==================  =========  ======  ======
+   ``spare_bay_0``           144     7.4   245.1
+   ``spare_bay_1``           159    37.8   216.5
+   ``spare_spine_0``       1,169   199.6   160.6
+   ``spare_spine_1``         257   597.4   169.3
+   ``spare_spine_2``         138   414.8   168.7
+   ``spare_spine_3``          24    76.2   176.3
+   ``spare_spine_4``         181   316.6   170.2
+   ``spare_spine_5``          68   515.8   170.4
+   ``spare_spine_6``         721   163.9   146.2
+   ``spare_spine_7``         302   269.2   173.4
+   ``spare_spine_8``         274   352.5   170.6
+   ``spare_spine_9``         156   463.2   171.4
+   ``spare_spine_10``      1,180   232.0   154.0
+   ``spare_spine_11``        824   149.1   170.5
+   ==================  =========  ======  ======
+
+7.2 Revision fields
+-------------------
+
+The ID register's VERSION field (bits 11:4) and the IDCODE's version field
+(bits 31:28) come from one tie cell per bit, instances
+``u_revision.u_id_version_<b>.g_high.u_tie`` (TIEHIx1) or
+``u_revision.u_id_version_<b>.g_low.u_tie`` (TIELOx1), and
+``u_revision.u_tap_version_<b>`` likewise. Beside each stands the opposite
+tie cell, named after it with ``_opposite``, whose output is open. Release
+1.1 reads VERSION 0x11 and IDCODE version 2. A metal-only change sets a bit
+by moving its loads onto the opposite cell, and *barisal-lvd interface
+specification*, Section 5.1, gives the encoding.
+
+8 Estimates
 ===========
 
 Some figures rest on views or inputs that are not final. The table below
