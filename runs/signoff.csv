@@ -5,35 +5,35 @@ barisal_lvd,bench_k80_cycles,2054
 barisal_lvd,bench_list_acs,8
 barisal_lvd,bench_steady_from_ns,6755
 barisal_lvd,bench_steady_to_ns,34719
-barisal_lvd,cell_area_um2,3968.65
+barisal_lvd,cell_area_um2,4037.62
 barisal_lvd,core_area_um2,197680
 barisal_lvd,die_area_um2,198359
 barisal_lvd,excepted_endpoints,1144
 barisal_lvd,exceptions,25
-barisal_lvd,hold_slack_ns,0.008395
+barisal_lvd,hold_slack_ns,0.004506
 barisal_lvd,k80_cycles_over_bound,-166
 barisal_lvd,max_delays_ns,16.111
 barisal_lvd,period_ns,1.111
-barisal_lvd,power_mw,693.051
-barisal_lvd,setup_slack_ns,0.105229
-barisal_lvd,synth_cells,18295
+barisal_lvd,power_mw,693.058
+barisal_lvd,setup_slack_ns,0.107396
+barisal_lvd,synth_cells,18289
 barisal_lvd,timed_endpoints,23434
-barisal_lvd,wire_length_um,301389
+barisal_lvd,wire_length_um,299367
 lvd_engine,bench_k80_cycles,2054
 lvd_engine,bench_list_acs,8
 lvd_engine,bench_steady_from_ns,20841
 lvd_engine,bench_steady_to_ns,274143
-lvd_engine,cell_area_um2,4314.27
+lvd_engine,cell_area_um2,4406.47
 lvd_engine,core_area_um2,17588.4
 lvd_engine,die_area_um2,17588.4
 lvd_engine,excepted_endpoints,8
 lvd_engine,exceptions,4
-lvd_engine,hold_slack_ns,0.012015
+lvd_engine,hold_slack_ns,0.011892
 lvd_engine,k80_cycles_over_bound,-166
 lvd_engine,max_delays_ns,1.111
 lvd_engine,period_ns,1.111
-lvd_engine,power_mw,85.737
-lvd_engine,setup_slack_ns,0.147361
+lvd_engine,power_mw,85.74
+lvd_engine,setup_slack_ns,0.14805
 lvd_engine,synth_cells,26404
 lvd_engine,timed_endpoints,24282
-lvd_engine,wire_length_um,313271
+lvd_engine,wire_length_um,316090
