@@ -175,6 +175,30 @@ edge, which needs the engine and its models together. Mutant 0 stays open,
 and step 00 is kept with the boxes and an expected verdict of equal, so
 that it fails until a proof covers it.
 
+A second attempt tried the narrowest proof of what the sign-off command's
+rule sets aside, a difference only at an idle macro's pins. Its first form,
+every output and macro pin equal but the register files' clock, which may
+differ only where neither read nor write is enabled, is false: from a start
+of zeros the mutant's free-running array clock loads the ACS pipeline, and
+the register files' write data differ at step 7 while their write enables
+are low (a counterexample of bit-level model checking in 406 s). The step
+therefore states the rule port by port: every engine output equal in every
+cycle, every clock edge with an enable set present in both copies with
+equal enables, addresses equal where enabled, and write data and mask equal
+where written. The macros are cut out with their read data shared, and the
+clock gates become enables on ``core_clk`` with ``scan_en`` held at 0
+(``tests/own/mutant_proofs/lvd_engine_idle_pins.sv`` and ``.sby``, run as
+step 00i of ``cases_idle.txt`` with ``MUTANT_CASES`` set to that file).
+Run on 4 threads, it was undecided at its limit of 1,800 s: bounded
+checking held for 20 cycles and k-induction found no answer, and the
+latch-correspondence pass proved all ten lemma outputs but left the main
+comparison open at PDR frame 9. An equivalence run of the same claim with
+observers in place of the macros was inconclusive after 885 s. A patch that
+removes ``bist_active`` from the array gate's enable, so that the register
+files lose their clock while BIST writes them, made the step fail in
+209 s, so the step can fail. Mutant 0 stays open with both attempts
+named.
+
 5 Checks of the checks
 ======================
 
