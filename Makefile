@@ -49,6 +49,10 @@ FLOW_DIR       := build/flow
 LINT_DIR       := build/lint
 STAMPS         := build/stamps
 
+# Metal-only change trial, which no other target builds or reads
+ECO_TRIAL      := eco/trial_1_2
+ECO_TRIAL_DIR  ?= build/eco_trial
+
 # LIST_ACS is left at the RTL's value in the flow
 ENGINE_PARAMS :=
 
@@ -371,6 +375,49 @@ FORCE:
 
 clean:
 	rm -rf $(ENGINE_DIR) $(TOP_DIR) $(LINT_DIR) $(FLOW_DIR) $(STAMPS)
+
+# ----------------------------------------------------------------------------
+# Metal-only change trial
+# ----------------------------------------------------------------------------
+# Each level's change list is applied to its final database in a folder of
+# its own, and signed off against that database as the frozen start. The
+# trial's RTL patch is kept for the record: none of these checks reads the
+# RTL.
+ECO_TRIAL_ONLY := frozen,layout,decks,timing
+
+eco-trial-engine: eco-trial-layout-engine
+	$(PYTHON_EXE) flow/engine/stream_gds.py $(ECO_TRIAL_DIR)/lvd_engine/lvd_engine.def \
+	    $(ECO_TRIAL_DIR)/lvd_engine/lvd_engine.gds > $(ECO_TRIAL_DIR)/lvd_engine/logs/gds.log 2>&1
+
+eco-trial-top: eco-trial-layout-top
+	$(PYTHON_EXE) flow/top/stream_gds.py $(ECO_TRIAL_DIR)/barisal_lvd/barisal_lvd.def \
+	    $(TOP_ENGINE)/lvd_engine.lef $(TOP_ENGINE)/lvd_engine.gds \
+	    $(ECO_TRIAL_DIR)/barisal_lvd/barisal_lvd.gds > $(ECO_TRIAL_DIR)/barisal_lvd/logs/gds.log 2>&1
+
+eco-trial: eco-trial-bad eco-trial-engine eco-trial-top
+
+# $(call eco_trial_signoff,DESIGN)
+define eco_trial_signoff
+	signoff run signoff/eco_trial/$(1).toml -D trial=$(ECO_TRIAL_DIR) --only $(ECO_TRIAL_ONLY) -j $(THREADS) \
+	    --out $(ECO_TRIAL_DIR)/signoff/$(1) > $(ECO_TRIAL_DIR)/$(1)/logs/signoff.log 2>&1 \
+	    || { tail -5 $(ECO_TRIAL_DIR)/$(1)/logs/signoff.log; false; }
+	tail -1 $(ECO_TRIAL_DIR)/$(1)/logs/signoff.log
+endef
+
+eco-trial-signoff-engine:
+	$(call eco_trial_signoff,lvd_engine)
+
+eco-trial-signoff-top:
+	$(call eco_trial_signoff,barisal_lvd)
+
+# One sign-off run at a time
+eco-trial-signoff:
+	status=0; \
+	$(MAKE) eco-trial-signoff-engine || status=1; \
+	$(MAKE) eco-trial-signoff-top || status=1; \
+	exit $$status
+
+.PHONY: eco-trial eco-trial-engine eco-trial-top eco-trial-signoff eco-trial-signoff-engine eco-trial-signoff-top
 
 # ----------------------------------------------------------------------------
 # IR drop maps
