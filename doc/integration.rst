@@ -23,10 +23,12 @@ built, so the chip times the block from its netlist and parasitics with the
 engine's Liberty views.
 
 Unless a table names another source, the figures in these notes come from
-the engine's sign-off run S6 of layout R11 and the top's sign-off run TS11
-of layout T9, both layouts as commit ``51d2504`` builds them. Both runs are
-recorded in *Runs R11 and T9: closure and release 1.0 of both levels*. Each
-figure is given once, here.
+release 1.1: the engine's sign-off run S8 of layout R12 and the top's
+sign-off run TS13 of layout T10, both layouts as commit ``f70f3ff`` builds
+them. Both runs are recorded in *Runs R12 and T10: ECO provision and release
+1.1*. The SRAM power split of Section 5.5 comes from release 1.0's runs S6
+and TS11, whose power runs S8 and TS13 repeat within 0.1 mW. Each figure is
+given once, here.
 
 2 Outline and pins
 ==================
@@ -87,7 +89,7 @@ M8 and M9 over the rest of its outline, so no chip wire may cross it.
 Every signal pin is on M4, on the west or the east edge, with at least two
 M4 tracks (0.096 um) between pins. The north and south edges carry no pins.
 The pin script holds each group to a window of its edge, and the table
-below gives that window and the span where the pins of run TS11 lie,
+below gives that window and the span where the pins of run TS13 lie,
 measured from the south-west corner.
 
 .. table:: Pin map
@@ -117,17 +119,17 @@ results on the east edge.
 ``core_clk``, ``pclk`` and ``tck`` are asynchronous to each other and enter
 on the west edge. Each drives its own clock tree inside the block. The
 table below gives the mean insertion delay from the pin to the block's own
-registers in run TS11, which Section 4 refers to. The engines' registers are
+registers in run TS13, which Section 4 refers to. The engines' registers are
 reached through the engines' own trees.
 
-.. table:: Clocks and insertion delay, run TS11
+.. table:: Clocks and insertion delay, run TS13
 
    ============  ========  ===========  ===========  ===========
    Clock         Period    SS (ns)      TT (ns)      FF (ns)
    ============  ========  ===========  ===========  ===========
-   ``core_clk``  1.111 ns  0.619        0.445        0.346
-   ``pclk``      5 ns      0.118        0.082        0.063
-   ``tck``       40 ns     0.366        0.271        0.216
+   ``core_clk``  1.111 ns  0.586        0.425        0.332
+   ``pclk``      5 ns      0.106        0.074        0.057
+   ``tck``       40 ns     0.365        0.269        0.214
    ============  ========  ===========  ===========  ===========
 
 3.2 Reset of each domain
@@ -184,7 +186,7 @@ together, with ``core_clk`` and ``pclk`` running for the four cycles.
 Input and output delays are counted from the clock edge as it arrives at
 the block's registers, taken as the mean insertion delay of Section 3.1.
 The chip's clock at a block pin must therefore lead the edge that its
-budget assumes by that insertion delay, for example by 0.619 ns for
+budget assumes by that insertion delay, for example by 0.586 ns for
 ``core_clk`` at SS. Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the
 constraints. Setup uncertainty is 33 ps, hold uncertainty 8 ps, and cells
 and wires are derated by 5% early and late.
@@ -231,19 +233,21 @@ domain. ``scan_in`` and ``scan_out`` are timed against both ``core_clk`` and
 
 The block meets these budgets with the slack below, on extracted wires with
 the engines timed by their Liberty views. The worst functional setup path
-at SS runs from ``res_ready`` into the valid flop of the result output
-register, and at FF into the APB counters. The worst hold path ends at the
-scan input of the first stage of a synchronizer in the BIST logic.
+at SS runs from engine 0's result port into the result merge's first
+register, and at FF from ``res_ready`` into the APB counters. The worst
+functional hold path at FF runs from ``pwdata`` into the CTRL register, and
+the worst shift hold path from ``scan_in[33]`` into the first flop of its
+chain.
 
-.. table:: Slack of run TS11 (ns)
+.. table:: Slack of run TS13 (ns)
 
    =============  ========  ========  ========
    Figure         SS        TT        FF
    =============  ========  ========  ========
-   Setup, func    +0.105    +0.216    +0.267
-   Hold, func     +0.024    +0.015    +0.008
-   Setup, shift   +5.083    +5.352    +5.508
-   Hold, shift    +0.024    +0.015    +0.008
+   Setup, func    +0.107    +0.213    +0.257
+   Hold, func     +0.029    +0.016    +0.006
+   Setup, shift   +5.060    +5.344    +5.499
+   Hold, shift    +0.020    +0.012    +0.005
    =============  ========  ========  ========
 
 5 Power
@@ -289,8 +293,8 @@ drop found.
    ===============  ==============  =======  ==============  ==============  ======
    Level            At 1.25 x peak  At peak  VDD             VSS             Run
    ===============  ==============  =======  ==============  ==============  ======
-   ``lvd_engine``   1.0%            0.8%     0.61% (4.3 mV)  0.65% (4.6 mV)  S6
-   ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS11
+   ``lvd_engine``   1.0%            0.8%     0.61% (4.3 mV)  0.65% (4.6 mV)  S8
+   ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS13
    ===============  ==============  =======  ==============  ==============  ======
 
 Sign-off reads the feed points from ``signoff/barisal_lvd.bumps.toml``,
@@ -304,7 +308,7 @@ Power was taken at TT on the workload run of each level's bench, whose
 activity covers every pin. For the engine this is its K = 80 workload, and
 for the top a stream of 120 candidates. The engine's Liberty views carry no
 power, so the top's sign-off configuration counts each engine at 85.8 mW,
-the power of run S6 rounded up. The table below gives the power at that
+the power of run S8 rounded up. The table below gives the power at that
 peak workload.
 
 .. table:: Power at the peak workload
@@ -312,12 +316,12 @@ peak workload.
    =====================================  ==========  ======
    Part                                   Power (mW)  Run
    =====================================  ==========  ======
-   one engine, SRAM macros                73.9        S6
-   one engine, cells                      11.8        S6
-   one engine                             85.7        S6
-   eight engines, 85.8 mW each            686.4       TS11
-   top's own cells                        6.8         TS11
-   block                                  693.2       TS11
+   one engine, SRAM macros                73.9        S8
+   one engine, cells                      11.8        S8
+   one engine                             85.7        S8
+   eight engines, 85.8 mW each            686.4       TS13
+   top's own cells                        6.7         TS13
+   block                                  693.1       TS13
    =====================================  ==========  ======
 
 5.5 SRAM power
@@ -343,7 +347,7 @@ power that run S6 reports (73.936 mW).
    total                                   12     48.436     25.5            73.936
    =====================  ===============  =====  =========  ==============  ========
 
-The engine's Liberty views carry no power. Run TS11 therefore counts each
+The engine's Liberty views carry no power. Run TS11 therefore counted each
 engine at 85.8 mW, the power of run S6 as the top's sign-off configuration
 gives it, and the eight engines hold 8 x 48.436 = 387.49 mW of view power.
 
@@ -396,7 +400,7 @@ engine e and then runs through chain c of that engine. Chain 34 holds the
    34          pclk      top flops only                                     147
    ==========  ========  =================================================  ============
 
-The lengths are those of layout T9, from its placement log
+The lengths are those of layout T10, from its placement log
 (``build/barisal_lvd/logs/3_place.log``). The project's scan shift check
 found the same 35 chains of 147 to 1,465 flops in the final netlist and
 shifted 1,465 pattern bits intact through each. Some chains invert, and the
@@ -580,16 +584,18 @@ lists them.
    Slack of paths through SRAMs    the kit's fakeram and fakeregfile macros have a
                                    typical timing view only
    Top slack (Section 4)           the engines are placed as abstracts and timed by
-                                   their Liberty views. A flat analysis of the final netlists and
-                                   parasitics of both levels (layouts R11 and T9)
-                                   gave setup +86.3 ps at SS and hold +7.9 ps at
-                                   FF.
+                                   their Liberty views. A flat analysis of the
+                                   final netlists and parasitics of both levels
+                                   (layouts R12 and T10) gave setup +96.6 ps at
+                                   SS, and hold +6.0 ps at FF in functional mode
+                                   and +3.4 ps in shift mode.
    IR drop and power (Section 5)   SRAM power comes from the typical views and the
                                    macro power that the specification states, the
                                    activity from a simulation without cell delays
                                    (no glitch power)
    ==============================  ==================================================
 
-The engine is signed off (runs S6 and SR1). The top is not signed off: its
-whole run TS11 ended with SIGNOFF OPEN, every check passed but the mutant
-score of its testbench, and its run at the release bars fails on that item.
+The engine is signed off (runs S8 and SR2). The top is not signed off: its
+whole run TS13 ended with SIGNOFF OPEN, every check passed but the mutant
+score of its testbench, and its run at the release bars (TSR2) fails on
+that item.

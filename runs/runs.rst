@@ -66,7 +66,10 @@ The sign-off run S2 of run R9 was stopped after its IR drop check failed.
 Run R11 repeats run R10's flow on the outline derived at RTL freeze, from
 its own synthesis and placement, and its figures are those of sign-off runs
 S4 and S5. Its release runs S6 and SR1 were made on the same layout,
-rebuilt from a clean clone, with the same figures.
+rebuilt from a clean clone, with the same figures. Run R12 adds the spare
+cells of release 1.1 to run R11's flow. Its sign-off run S7 was made in the
+working folder, and runs S8 and SR2 on the same layout rebuilt from a clean
+clone, with the same figures.
 
 The table gives each run with the stage it reached, the worst and total
 setup slack, the worst hold slack, the gcell edges short of tracks after the
@@ -88,6 +91,7 @@ last global route, the router's violations and the cell area.
    R9   R7 with three strap pairs over each bank       sign-off S2   +0.098    0.000     +0.012    24        0      --         eng_route_2_signoff.rst
    R10  R9, survivor clock buffers under the macro     sign-off S3   +0.126    0.000     +0.012    103       0      4,321.8    eng_route_2_signoff.rst
    R11  R10 at the frozen outline, 133.488 um wide     sign-off S5   +0.147    0.000     +0.012    12        0      4,314.3    freeze_1_signoff.rst
+   R12  R11 with sixteen spare clusters                sign-off S8   +0.148    0.000     +0.012    23        0      4,406.5    release_1_1.rst
    ===  =============================================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 Run R8 stopped at the global route, which ended with overflow. A global
@@ -128,7 +132,14 @@ last global route, the router's violations and the cell area.
    T7   T6, M7 pairs of 0.6 um every 1.8 um    sign-off TS6   +0.099    0.000     +0.010    0         0      3,904.0    top_grid_1_mesh.rst
    T8   T7 on the views of run R11             sign-off TS9   +0.065    0.000     +0.006    0         0      3,968.6    freeze_1_signoff.rst
    T9   T8, balanced scan chains, bump list    sign-off TS11  +0.105    0.000     +0.008    0         0      4,025.3    release_1.rst
+   T10  T9 with spares and revision cells      sign-off TS13  +0.107    0.000     +0.005    4         0      4,037.6    release_1_1.rst
    ===  =====================================  =============  ========  ========  ========  ========  =====  =========  =========================
+
+Run T10 adds the spare cells and the revision cells of release 1.1 on
+the views of run R12. Its sign-off run TS12 was made in the working folder,
+and runs TS13 and TSR2 on the same layout rebuilt from a clean clone. Its
+global route ended with 8 tracks short on 4 gcell edges, as run T9's did,
+which that row gives as 0.
 
 Runs T2 and T3 were stopped in the detailed route, whose count is that of
 its second and fourth iteration. From the netlist to the fill, a run takes
