@@ -21,3 +21,6 @@ proc engine_spare_region {register} {
 # pin onto the nearest leaf net of the tree.
 insert_spare_clusters [ord::get_db_block] engine_spare_region $spare_regions $spare_clusters \
     $report_dir/spares.txt
+
+# New cells join the supply nets
+global_connect
