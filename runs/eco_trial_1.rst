@@ -15,7 +15,8 @@ the metal-only stage (``flow/engine/metal_eco.tcl`` and
 ``flow/top/metal_eco.tcl``), through ``make eco-trial``. The starts were
 ``build/lvd_engine/final/lvd_engine.odb`` of 02:47 UTC and
 ``build/barisal_lvd/final/barisal_lvd.odb`` of 03:09 UTC, whose DEF files
-begin with the SHA-256 digits ``dc73d7c4`` and ``c854e11f``. Both runs wrote
+begin with the SHA-256 digits ``dc73d7c4`` and ``c854e11f``, the same as
+those of the release 1.1 build from a clean clone. Both runs wrote
 to a scratch folder outside the build (``ECO_TRIAL_DIR`` set to
 ``/var/cache/barisal-lvd/eco_trial``), and nothing of theirs was copied
 into the build or released. The stage ran on 4 threads.
@@ -182,7 +183,24 @@ the trial's top netlist and the release 1.1 engine netlist. It read
 0x3B1D_0001 at each of its three IDCODE checks, and these were the run's
 only errors (64 results checked, 55 s).
 
-TOP_DRC
+Sign-off run MS4 then judged the frozen table and DRC again, alone, in 86
+minutes, once no other top sign-off was running.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 180 s
+   PASS  drc          3 of 3 items passed, 5136 s
+           note: the deck ran on 404 of the die's 2016 windows; --seed draws others
+   cells_added 3, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 10
+   SIGNOFF PARTIAL barisal_lvd-eco_trial (not signed off): 2 passed; not run: ...
+
+Its nets_rerouted equals the stage's count of 10. Its cells_added of 3
+stands beside placement and base layers with no change, and the netlists
+that the check wrote from the start and the final DEF hold the same
+164,402 instances. The three opposite tie cells, whose outputs were open at
+the start and now drive the read logic, are the likely count, but the
+figure was not traced further. In the engine, whose spares were on tie
+nets at the start, it was 0.
 
 4 Checks of the stage
 =====================
@@ -210,4 +228,5 @@ so its rebuffered net rests on the stage's connection checks and the frozen
 logic item. At the top, the workload of the power check also exercised the
 trial's netlist and checked all its results. The top trial holds the
 release 1.1 engine, so no run combined the two trial layouts. The RTL patch
-was not simulated.
+was not simulated. The DRC deck read a sample of windows, 40 of 196 in
+the engine and 404 of 2016 at the top, as sign-off draws them.
