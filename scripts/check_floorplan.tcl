@@ -45,8 +45,30 @@ proc finish {} {
 # output open. Every register lies within the reach of a cluster's centre,
 # by the Manhattan distance. CHECK_REMOVE_CLUSTER takes one cluster out of
 # the layout as read, to show the check failing.
+#
+# After a metal-only change, CHECK_CHANGES names its change list. The spares
+# that it names must be exactly those in use, and the others stay tied. The
+# reach is then that of the free spares, for each kind of cell.
+proc spares_named {file} {
+    set names {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        set line [regsub {#.*$} $line {}]
+        foreach name [regexp -all -inline {spare_[a-z]+_[0-9]+_[a-z0-9]+_[0-9]+(?:_net)?} $line] {
+            if {![string match *_net $name]} {
+                dict set names $name 1
+            }
+        }
+    }
+    close $channel
+    return [dict keys $names]
+}
+
 proc check_spares {block cluster_count reach_um regions} {
     global spare_mix spare_tie_master dbu
+    set changes [setting_from_env CHECK_CHANGES ""]
+    set named   [expr {$changes eq "" ? {} : [spares_named $changes]}]
+    set used    {}
     set remove [setting_from_env CHECK_REMOVE_CLUSTER ""]
     if {$remove ne ""} {
         set removed 0
@@ -72,10 +94,11 @@ proc check_spares {block cluster_count reach_um regions} {
         }
         set box [$inst getBBox]
         dict lappend clusters $cluster [list $kind [[$inst getMaster] getName] \
-            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] 1]
         if {$kind eq "tie"} {
             continue
         }
+        set faults {}
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
                 continue
@@ -91,17 +114,30 @@ proc check_spares {block cluster_count reach_um regions} {
                     }
                 }
                 if {!$tied} {
-                    lappend tie_faults "$name/[[$iterm getMTerm] getName] not tied"
+                    lappend faults "$name/[[$iterm getMTerm] getName] not tied"
                 }
             } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
-                lappend tie_faults "$name/[[$iterm getMTerm] getName] drives a load"
+                lappend faults "$name/[[$iterm getMTerm] getName] drives a load"
             }
+        }
+        if {$name in $named} {
+            if {$faults eq {}} {
+                lappend tie_faults "$name is named by the change but still tied"
+            } else {
+                lappend used $name
+                set entries [dict get $clusters $cluster]
+                lset entries end 4 0
+                dict set clusters $cluster $entries
+            }
+        } else {
+            lappend tie_faults {*}$faults
         }
     }
 
     set mix_faults {}
     set present {}
     set centres {}
+    set free_places {}
     dict for {cluster cells} $clusters {
         regexp {^spare_([a-z]+)_} $cluster -> region
         dict set present $region 1
@@ -116,11 +152,25 @@ proc check_spares {block cluster_count reach_um regions} {
                 lappend mix_faults "$cluster has $found $kind, $right of them $master, plan $count"
             }
         }
-        set logic [lsearch -all -inline -not -exact -index 0 $cells tie]
+        set logic [lsearch -all -inline -exact -index 4 [lsearch -all -inline -not -exact -index 0 $cells tie] 1]
         lappend centres [list [expr {[tcl::mathop::+ {*}[lmap c $logic {lindex $c 2}]] / [llength $logic]}] \
                               [expr {[tcl::mathop::+ {*}[lmap c $logic {lindex $c 3}]] / [llength $logic]}]]
+        foreach kind [lsort -unique [lmap entry $logic {lindex $entry 0}]] {
+            set same [lsearch -all -inline -exact -index 0 $logic $kind]
+            dict lappend free_places $kind [list [expr {[tcl::mathop::+ {*}[lmap c $same {lindex $c 2}]] / [llength $same]}] \
+                                                 [expr {[tcl::mathop::+ {*}[lmap c $same {lindex $c 3}]] / [llength $same]}]]
+        }
+        if {$named ne {}} {
+            puts [format "spares  %-20s free %2d of %2d" $cluster [llength $logic] \
+                [llength [lsearch -all -not -exact -index 0 $cells tie]]]
+        }
     }
     set missing [lmap region $regions {expr {[dict exists $present $region] ? [continue] : $region}}]
+    foreach name $named {
+        if {$name ni $used && [lsearch -exact $tie_faults "$name is named by the change but still tied"] < 0} {
+            lappend tie_faults "$name is named by the change but not in the layout"
+        }
+    }
 
     set farthest 0.0
     set farthest_name none
@@ -143,6 +193,33 @@ proc check_spares {block cluster_count reach_um regions} {
         }
     }
 
+    # Reach of the free cells of each kind, one kind at a time
+    set kind_faults {}
+    if {$named ne {}} {
+        dict for {kind places} $free_places {
+            set worst 0.0
+            foreach inst [$block getInsts] {
+                set master [[$inst getMaster] getName]
+                if {[string match "spare_*" [$inst getName]] || !([string match "SDF*" $master] || [string match "DFF*" $master])} {
+                    continue
+                }
+                set box [$inst getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                set reach [tcl::mathfunc::min {*}[lmap p $places {expr {abs($x - [lindex $p 0]) + abs($y - [lindex $p 1])}}]]
+                set worst [expr {max($worst, $reach)}]
+            }
+            puts [format "reach   %-8s %6.2f um from the farthest register, %d clusters with one free" $kind $worst [llength $places]]
+            if {$worst > $reach_um} {
+                lappend kind_faults [format "%s %.1f um" $kind $worst]
+            }
+        }
+        verdict spare_kinds_reach [expr {$kind_faults eq {} && [dict size $free_places] == [dict size $expected]}] \
+            "[dict size $free_places] kinds left of [dict size $expected], beyond the reach: [join $kind_faults {, }]"
+        verdict spares_used [expr {[llength $used] == [llength $named]}] \
+            "[llength $used] in use, [llength $named] named by $changes"
+    }
+
     set spare_cells [tcl::mathop::+ 0 {*}[lmap {cluster cells} $clusters {llength [lsearch -all -inline -not -exact -index 0 $cells tie]}]]
     verdict spare_clusters [expr {[dict size $clusters] == $cluster_count && $missing eq {}}] \
         "[dict size $clusters] clusters of $cluster_count planned, $spare_cells spare cells, regions without one: [join $missing { }]"
@@ -154,10 +231,14 @@ proc check_spares {block cluster_count reach_um regions} {
         [format "farthest of %d registers %.2f um from a cluster (%s), limit %.1f" $registers $farthest $farthest_name $reach_um]
 }
 
-# Every revision tie cell drives its bit, with the opposite tie cell beside
-# it and that cell's output open
+# Each revision bit is driven by its tie cell or by the opposite tie cell
+# beside it, never both, and the bits read as the release that
+# CHECK_REVISION gives (release 1.1 unless set)
 proc check_revision {block} {
     global dbu revision_ties revision_opposite
+    set wanted [dict create {*}[string map {= { }} [setting_from_env CHECK_REVISION "id=0x11 idcode=2"]]]
+    set fields {id u_id_version_ idcode u_tap_version_}
+    set values {id 0 idcode 0}
     set count 0
     set faults {}
     foreach inst [$block getInsts] {
@@ -181,22 +262,45 @@ proc check_revision {block} {
         if {$apart > 2.0} {
             lappend faults [format "%s_opposite is %.2f um away" $name $apart]
         }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
-                    lappend faults "$name drives nothing"
+        set drivers {}
+        foreach cell [list $inst $opposite] {
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                    lappend drivers $cell
                 }
             }
         }
-        foreach iterm [$opposite getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-                lappend faults "${name}_opposite drives a load"
+        if {[llength $drivers] != 1} {
+            lappend faults "$name and its opposite: [llength $drivers] of them drive loads"
+            continue
+        }
+        set high [string match TIEHI* [[[lindex $drivers 0] getMaster] getName]]
+        dict for {field prefix} $fields {
+            if {[regexp "${prefix}(\\d+)\\." $name -> bit]} {
+                dict set values $field [expr {[dict get $values $field] | ($high << $bit)}]
             }
         }
     }
+    set read {}
+    dict for {field value} $values {
+        if {$value != [dict get $wanted $field]} {
+            lappend faults [format "%s reads 0x%x, not %s" $field $value [dict get $wanted $field]]
+        }
+        lappend read [format "%s 0x%x" $field $value]
+    }
     verdict revision_ties [expr {$count == 12 && $faults eq {}}] \
-        "$count revision tie cells of 12, [llength $faults] faults [lrange $faults 0 2]"
+        "$count revision tie cells of 12, [join $read {, }], [llength $faults] faults [lrange $faults 0 2]"
+}
+
+# ==============================================================================
+# Engine spares alone
+# ==============================================================================
+# A routed engine after a metal-only change, whose other items the frozen
+# start holds
+if {$level eq "engine_spares"} {
+    read_def $placed_def
+    check_spares [ord::get_db_block] $spare_clusters $spare_reach_um $spare_regions
+    finish
 }
 
 # ==============================================================================
