@@ -53,6 +53,17 @@ STAMPS         := build/stamps
 ECO_TRIAL      := eco/trial_1_2
 ECO_TRIAL_DIR  ?= build/eco_trial
 
+# Release 1.2, described with its targets below
+R12         := eco/release_1_2
+R12_DIR     := build/release_1_2
+R12_BUILD   := $(R12_DIR)/build
+R12_COPY    := $(wildcard .release_1_2)
+R12_PATCHES := $(sort $(wildcard $(R12)/*.patch))
+R12_FINALS  := $(addprefix build/lvd_engine/final/lvd_engine,.odb .def .v .sdc .spef) \
+               $(addprefix build/barisal_lvd/final/barisal_lvd,.odb .def .v .sdc .spef)
+R12_MAKE     = $(MAKE) -C $(R12_DIR) $(addprefix -o ,$(R12_FINALS))
+
+
 # LIST_ACS is left at the RTL's value in the flow
 ENGINE_PARAMS :=
 
@@ -261,6 +272,7 @@ TOP_BENCH := $(wildcard tb/barisal_lvd_tb.sv)
 # it starts, so the top is built by a second make once the engine is done.
 all: model cases-check lint sim-engine $(if $(TOP_BENCH),sim-top) engine
 	$(MAKE) top
+	$(if $(R12_COPY),,$(MAKE) release-1-2)
 
 engine: synth-engine outline-engine floorplan-engine place-engine report-engine check-placed-engine \
         check-floorplan equivalence-engine gds-engine views-engine $(FLOW_DIR)/early/lvd_engine.passed
@@ -439,3 +451,106 @@ $(foreach design,$(IR_DESIGNS),$(eval $(call ir_map_rule,$(design),VSS,0)))
 ir-maps: $(IR_MAPS)
 
 include tools/mutant_proofs.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.2: a metal-only change of release 1.1
+# ----------------------------------------------------------------------------
+# The patched copy is the whole project in build/release_1_2, its build
+# folder aside, with the RTL, model and bench patches applied. Its own make
+# runs its model, vectors, lint, benches and synthesis, and its views and
+# GDS, in its own build folder. Its final databases are the metal-only
+# change of the release 1.1 databases here, written where its own flow
+# would have written them, so its make is told to take those as they are.
+INPUTS_r12-engine := $(ENGINE_FINAL).odb $(R12)/engine.changes flow/common/metal_eco.tcl flow/engine/metal_eco.tcl \
+                     $(ENGINE_COMMON_SCRIPTS) $(ENGINE_FUNC_SDC)
+INPUTS_r12-top     = $(TOP_FINAL).odb $(R12)/top.changes flow/common/metal_eco.tcl flow/top/metal_eco.tcl \
+                     $(TOP_COMMON_SCRIPTS) $(TOP_SDCS) $(R12_BUILD)/barisal_lvd/engine/lvd_engine.lef \
+                     $(wildcard $(R12_BUILD)/barisal_lvd/engine/lvd_engine_*.lib)
+
+# Unchanged files keep their dates in the copy, and its stages rerun on a
+# change of content alone.
+r12-tree:
+	@rm -rf $(R12_DIR).stage && mkdir -p $(R12_DIR).stage $(R12_BUILD)
+	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(R12_DIR).stage
+	for patch in $(R12_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(R12_DIR).stage < $$patch; done
+	touch $(R12_DIR).stage/.release_1_2
+	rsync -a --checksum --delete --exclude /build $(R12_DIR).stage/ $(R12_DIR)/
+	rm -rf $(R12_DIR).stage
+	mkdir -p $(R12_BUILD)/lvd_engine/logs $(R12_BUILD)/barisal_lvd/logs
+
+# The patched copy's checks, then each level's change and views in turn
+release-1-2: r12-tree
+	$(R12_MAKE) model cases-check lint sim-engine synth-engine
+	$(MAKE) r12-layout-engine
+	$(R12_MAKE) gds-engine views-engine engine-views-top
+	$(R12_MAKE) synth-top sim-top
+	$(MAKE) r12-layout-top
+	$(R12_MAKE) gds-top
+
+# Sign-off runs of release 1.2 start from the copy's root, the engine's
+# first, since the top's run reads it.
+# $(call r12_signoff,DESIGN)
+define r12_signoff
+	cd $(R12_DIR) && signoff run signoff/release_1_2/$(1).toml -j $(THREADS) --out build/signoff/$(1) \
+	    > build/$(1)/logs/signoff.log 2>&1 || { tail -5 build/$(1)/logs/signoff.log; false; }
+	tail -1 $(R12_BUILD)/$(1)/logs/signoff.log
+endef
+
+r12-signoff-engine:
+	$(call r12_signoff,lvd_engine)
+
+r12-signoff-top:
+	$(call r12_signoff,barisal_lvd)
+
+# Design and bench checks of the copy alone, for CI
+r12-bench-%:
+	cd $(R12_DIR) && signoff run signoff/release_1_2/$*.toml --only design,bench -j 4 --out build/signoff/bench_$*
+
+# Release runs of release 1.2, in folders of their own
+r12-release-runs:
+	status=0; \
+	for design in lvd_engine barisal_lvd; do \
+	    (cd $(R12_DIR) && signoff run signoff/release_1_2/$$design.toml --release -j $(THREADS) \
+	        --out build/signoff/release/$$design > build/$$design/logs/release.log 2>&1) || status=1; \
+	    tail -1 $(R12_BUILD)/$$design/logs/release.log; \
+	done; \
+	exit $$status
+
+# The own checks of the copy's netlists, and the spares and revision bits
+# of both 1.2 layouts
+r12-signoff-own:
+	status=0; \
+	$(R12_MAKE) -k own-checks own-checks-bad flat-timing-bad || status=1; \
+	$(R12_MAKE) -k bist-gatesim bist-gatesim-bad || status=1; \
+	$(MAKE) -k r12-check-floorplan r12-check-floorplan-bad || status=1; \
+	exit $$status
+
+R12_CHECK_TOP = CHECK_LEVEL=top CHECK_TOP_DEF=$(R12_BUILD)/barisal_lvd/final/barisal_lvd.def \
+                CHECK_REVISION="id=0x12 idcode=3"
+
+r12-check-floorplan:
+	@mkdir -p $(R12_BUILD)/checks
+	CHECK_LEVEL=engine_spares CHECK_PLACED_DEF=$(R12_BUILD)/lvd_engine/final/lvd_engine.def \
+	    CHECK_CHANGES=$(R12)/engine.changes openroad -exit scripts/check_floorplan.tcl \
+	    | tee $(R12_BUILD)/checks/floorplan_engine.txt
+	$(R12_CHECK_TOP) CHECK_CHANGES=$(R12)/top.changes openroad -exit scripts/check_floorplan.tcl \
+	    | tee $(R12_BUILD)/checks/floorplan_top.txt
+
+# A spare that the change names but does not use, and the release 1.1
+# version, must each fail
+r12-check-floorplan-bad:
+	@mkdir -p $(R12_BUILD)/checks/bad
+	{ cat $(R12)/top.changes; echo 'disconnect spare_bay_1_nand2_0/A'; } > $(R12_BUILD)/checks/bad/extra.changes
+	! $(R12_CHECK_TOP) CHECK_CHANGES=$(R12_BUILD)/checks/bad/extra.changes openroad -exit scripts/check_floorplan.tcl \
+	    > $(R12_BUILD)/checks/bad/extra.txt 2>&1
+	grep '^FAIL  spares_used' $(R12_BUILD)/checks/bad/extra.txt
+	! CHECK_LEVEL=top CHECK_TOP_DEF=$(R12_BUILD)/barisal_lvd/final/barisal_lvd.def CHECK_CHANGES=$(R12)/top.changes \
+	    openroad -exit scripts/check_floorplan.tcl > $(R12_BUILD)/checks/bad/version.txt 2>&1
+	grep '^FAIL  revision_ties .* id 0x12, idcode 0x3' $(R12_BUILD)/checks/bad/version.txt
+
+r12-ir-maps:
+	$(R12_MAKE) ir-maps
+
+.PHONY: r12-tree release-1-2 r12-layout-engine r12-layout-top r12-signoff-engine r12-signoff-top r12-release-runs \
+        r12-signoff-own r12-check-floorplan r12-check-floorplan-bad r12-ir-maps
+
