@@ -227,6 +227,17 @@ eco-trial-bad:
 
 .PHONY: eco-trial-layout-engine eco-trial-layout-top eco-trial-bad
 
+# Release 1.2 of each level, from its release 1.1 database. The top reads
+# the 1.2 engine views of the patched copy.
+$(R12_BUILD)/lvd_engine/final/lvd_engine.def: $(STAMPS)/r12-engine.sha
+	$(call metal_eco,engine,$(ENGINE_FINAL).odb,$(ENGINE_LAYOUT_ENV),$(R12)/engine.changes,$(@D))
+
+$(R12_BUILD)/barisal_lvd/final/barisal_lvd.def: $(STAMPS)/r12-top.sha
+	$(call metal_eco,top,$(TOP_FINAL).odb,$(TOP_LAYOUT_ENV) ENGINE_VIEWS=$(R12_BUILD)/barisal_lvd/engine,$(R12)/top.changes,$(@D))
+
+r12-layout-engine: $(R12_BUILD)/lvd_engine/final/lvd_engine.def
+r12-layout-top:    $(R12_BUILD)/barisal_lvd/final/barisal_lvd.def
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
