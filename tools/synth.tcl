@@ -79,7 +79,14 @@ read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize -effort medium -stages $out/stages
+# A later release builds its operators as the released synthesis did, so
+# that the new netlist stays close enough to the released layout to prove.
+set build_options [list -effort medium -stages $out/stages]
+set like [setting SYNTH_LIKE]
+if {$like ne ""} {
+    lappend build_options -like $like
+}
+synthesize {*}$build_options
 
 write_netlist $out/$top.v
 
@@ -92,3 +99,4 @@ report_checks -path_count 20 -format end > $out/endpoints.txt
 report_checks -path_count 5 > $out/paths.txt
 report_estimate > $out/estimate.txt
 report_self_check > $out/self_check.txt
+report_choices > $out/choices.txt

@@ -64,24 +64,24 @@ $(TOP_DIR)/sim/passed: $(STAMPS)/sim-top.sha
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,DESIGN,SDC,OUT,PARAMS,BLACKBOX,BLOCK_LIBS)
+# $(call synthesize,DESIGN,SDC,OUT,PARAMS,BLACKBOX,BLOCK_LIBS,LIKE)
 define synthesize
 	@rm -rf $(3) && mkdir -p $(3)
 	$(PYTHON) scripts/design_query.py $(1) files > $(3)/files.f
 	SYNTH_TOP=$$($(PYTHON) scripts/design_query.py $(1) top) \
 	SYNTH_FILES=$(3)/files.f SYNTH_SDC=$(2) SYNTH_OUT=$(3) \
-	SYNTH_PARAMS="$(4)" SYNTH_BLACKBOX="$(5)" SYNTH_BLOCK_LIBS="$(6)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_PARAMS="$(4)" SYNTH_BLACKBOX="$(5)" SYNTH_BLOCK_LIBS="$(6)" SYNTH_LIKE="$(7)" SYNTH_THREADS=$(THREADS) \
 	$(GATESYN) tools/synth.tcl > $(3)/synth.log 2>&1
 	$(PYTHON) scripts/cell_mix.py $(3)/$$($(PYTHON) scripts/design_query.py $(1) top).v \
 	    | tee $(3)/cell_mix.txt
 endef
 
 $(ENGINE_NETLIST): $(STAMPS)/synth-engine.sha
-	$(call synthesize,$(ENGINE_DESIGN),$(ENGINE_FUNC_SDC),$(ENGINE_DIR)/synth,$(ENGINE_PARAMS),,)
+	$(call synthesize,$(ENGINE_DESIGN),$(ENGINE_FUNC_SDC),$(ENGINE_DIR)/synth,$(ENGINE_PARAMS),,,$(ENGINE_SYNTH_LIKE))
 
 # The engine stays a box, timed by its own Liberty once the block has one
 $(TOP_NETLIST): $(STAMPS)/synth-top.sha
-	$(call synthesize,$(TOP_DESIGN),$(TOP_FUNC_SDC),$(TOP_DIR)/synth,,lvd_engine,$(ENGINE_LIBS))
+	$(call synthesize,$(TOP_DESIGN),$(TOP_FUNC_SDC),$(TOP_DIR)/synth,,lvd_engine,$(ENGINE_LIBS),$(TOP_SYNTH_LIKE))
 
 # LIST_ACS sizing probe, outside the stage flow
 $(FLOW_DIR)/sizing/p%/lvd_engine.v: $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl
