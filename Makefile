@@ -67,6 +67,10 @@ R12_MAKE     = $(MAKE) -C $(R12_DIR) $(addprefix -o ,$(R12_FINALS))
 # LIST_ACS is left at the RTL's value in the flow
 ENGINE_PARAMS :=
 
+# In the release 1.2 copy, synthesis builds as the release 1.1 synthesis did
+ENGINE_SYNTH_LIKE := $(if $(R12_COPY),../lvd_engine/synth/choices.txt)
+TOP_SYNTH_LIKE    := $(if $(R12_COPY),../barisal_lvd/synth/choices.txt)
+
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
@@ -75,11 +79,11 @@ INPUTS_lint-engine          := $(ENGINE_RTL) $(MACRO_MODELS) $(CELL_MODELS)
 INPUTS_lint-top             := $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS)
 INPUTS_sim-engine           := tools/bench_verdict.sh $(ENGINE_DESIGN) $(ENGINE_RTL) $(MACRO_MODELS) $(call design_bench,$(ENGINE_DESIGN)) $(TEST_CASES)
 INPUTS_sim-top              := tools/bench_verdict.sh $(TOP_DESIGN) $(TOP_RTL) $(MACRO_MODELS) $(call design_bench,$(TOP_DESIGN)) $(TEST_CASES)
-INPUTS_synth-engine         := $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl
+INPUTS_synth-engine         := $(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl $(ENGINE_SYNTH_LIKE)
 # Synthesis reads the design's top and RTL, not its bench
 SETTINGS_synth-engine       := $(ENGINE_PARAMS) $(shell $(PYTHON) scripts/design_query.py $(ENGINE_DESIGN) top)
 SETTINGS_synth-top          := $(shell $(PYTHON) scripts/design_query.py $(TOP_DESIGN) top)
-INPUTS_synth-top            := $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(ENGINE_LIBS)
+INPUTS_synth-top            := $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(ENGINE_LIBS) $(TOP_SYNTH_LIKE)
 ENGINE_COMMON_SCRIPTS       := $(addprefix flow/engine/,settings.tcl read_design.tcl)
 INPUTS_outline-engine       := $(ENGINE_NETLIST) $(ENGINE_COMMON_SCRIPTS) $(addprefix flow/engine/,outline.tcl macros.tcl)
 INPUTS_floorplan-engine     := $(ENGINE_NETLIST) $(ENGINE_FUNC_SDC) $(ENGINE_COMMON_SCRIPTS) \
@@ -323,13 +327,21 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The engine is signed off whole before the top, which reads its views. The
-# own checks run beside the top's run, and the IR maps follow both runs.
+# Release 1.1 and release 1.2 are signed off side by side, the engines
+# first, since each top's run reads its engine's. The own checks of both
+# follow each other beside the two top runs, so that no more than three
+# runs share the machine, and the IR maps come last.
 signoff: all
 	status=0; \
-	$(MAKE) signoff-engine || status=1; \
-	$(MAKE) -j 2 signoff-top signoff-own || status=1; \
-	$(MAKE) -k handoff-bad ir-maps || status=1; \
+	$(MAKE) -j 2 signoff-engine r12-signoff-engine || status=1; \
+	$(MAKE) -j 3 signoff-top r12-signoff-top signoff-own-both || status=1; \
+	$(MAKE) -k handoff-bad ir-maps r12-ir-maps || status=1; \
+	exit $$status
+
+signoff-own-both:
+	status=0; \
+	$(MAKE) signoff-own || status=1; \
+	$(MAKE) r12-signoff-own || status=1; \
 	exit $$status
 
 signoff-own:
@@ -347,9 +359,9 @@ signoff-own:
 release-runs:
 	@mkdir -p $(ENGINE_DIR)/logs $(TOP_DIR)/logs
 	status=0; \
-	signoff run signoff/lvd_engine.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/lvd_engine \
+	signoff run $(SIGNOFF_CONFIG)/lvd_engine.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/lvd_engine \
 	    > $(ENGINE_DIR)/logs/release.log 2>&1 || status=1; \
-	signoff run signoff/barisal_lvd.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/barisal_lvd \
+	signoff run $(SIGNOFF_CONFIG)/barisal_lvd.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/barisal_lvd \
 	    > $(TOP_DIR)/logs/release.log 2>&1 || status=1; \
 	tail -1 $(ENGINE_DIR)/logs/release.log $(TOP_DIR)/logs/release.log; \
 	exit $$status
@@ -364,19 +376,22 @@ bump-sources: $(TOP_DIR)/2_grid.odb
 bump-sources-check: $(TOP_DIR)/2_grid.odb
 	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/bump_sources.toml $(BUMP_SOURCES)
 
-.PHONY: bump-sources bump-sources-check signoff-own release-runs
+.PHONY: bump-sources bump-sources-check signoff-own signoff-own-both release-runs
 
-# Each run keeps its own folder, and only one runs at a time on a machine.
-SIGNOFF_OUT ?= build/signoff
+# Each run keeps its own folder. The release 1.2 copy signs off with its own
+# configurations.
+SIGNOFF_OUT    ?= build/signoff
+SIGNOFF_CONFIG := $(if $(R12_COPY),signoff/release_1_2,signoff)
+SIGNOFF_FLAGS  ?=
 
 signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL).gds $(ENGINE_VIEWS)/lvd_engine.lef
 	@mkdir -p $(ENGINE_DIR)/logs
-	signoff run signoff/lvd_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lvd_engine > $(ENGINE_DIR)/logs/signoff.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG)/lvd_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lvd_engine > $(ENGINE_DIR)/logs/signoff.log 2>&1 \
 	    || { tail -5 $(ENGINE_DIR)/logs/signoff.log; false; }
 
 signoff-top: $(TOP_NETLIST) $(TOP_FINAL).gds bump-sources-check
 	@mkdir -p $(TOP_DIR)/logs
-	signoff run signoff/barisal_lvd.toml -j $(THREADS) --out $(SIGNOFF_OUT)/barisal_lvd > $(TOP_DIR)/logs/signoff.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG)/barisal_lvd.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/barisal_lvd > $(TOP_DIR)/logs/signoff.log 2>&1 \
 	    || { tail -5 $(TOP_DIR)/logs/signoff.log; false; }
 
 include handoff.mk
@@ -489,18 +504,13 @@ release-1-2: r12-tree
 
 # Sign-off runs of release 1.2 start from the copy's root, the engine's
 # first, since the top's run reads it.
-# $(call r12_signoff,DESIGN)
-define r12_signoff
-	cd $(R12_DIR) && signoff run signoff/release_1_2/$(1).toml -j $(THREADS) --out build/signoff/$(1) \
-	    > build/$(1)/logs/signoff.log 2>&1 || { tail -5 build/$(1)/logs/signoff.log; false; }
-	tail -1 $(R12_BUILD)/$(1)/logs/signoff.log
-endef
-
 r12-signoff-engine:
-	$(call r12_signoff,lvd_engine)
+	$(R12_MAKE) signoff-engine
+	tail -1 $(R12_BUILD)/lvd_engine/logs/signoff.log
 
 r12-signoff-top:
-	$(call r12_signoff,barisal_lvd)
+	$(R12_MAKE) signoff-top
+	tail -1 $(R12_BUILD)/barisal_lvd/logs/signoff.log
 
 # Design and bench checks of the copy alone, for CI
 r12-bench-%:
@@ -508,13 +518,7 @@ r12-bench-%:
 
 # Release runs of release 1.2, in folders of their own
 r12-release-runs:
-	status=0; \
-	for design in lvd_engine barisal_lvd; do \
-	    (cd $(R12_DIR) && signoff run signoff/release_1_2/$$design.toml --release -j $(THREADS) \
-	        --out build/signoff/release/$$design > build/$$design/logs/release.log 2>&1) || status=1; \
-	    tail -1 $(R12_BUILD)/$$design/logs/release.log; \
-	done; \
-	exit $$status
+	$(R12_MAKE) release-runs
 
 # The own checks of the copy's netlists, and the spares and revision bits
 # of both 1.2 layouts
@@ -548,8 +552,12 @@ r12-check-floorplan-bad:
 	    openroad -exit scripts/check_floorplan.tcl > $(R12_BUILD)/checks/bad/version.txt 2>&1
 	grep '^FAIL  revision_ties .* id 0x12, idcode 0x3' $(R12_BUILD)/checks/bad/version.txt
 
+# The copy draws its maps over its own copies of the release 1.1 maps, and
+# those of release 1.2 are kept beside them.
 r12-ir-maps:
 	$(R12_MAKE) ir-maps
+	@mkdir -p doc/images/release_1_2
+	cp $(addprefix $(R12_DIR)/,$(IR_MAPS)) doc/images/release_1_2/
 
 .PHONY: r12-tree release-1-2 r12-layout-engine r12-layout-top r12-signoff-engine r12-signoff-top r12-release-runs \
         r12-signoff-own r12-check-floorplan r12-check-floorplan-bad r12-ir-maps

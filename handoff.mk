@@ -44,7 +44,17 @@ $(SIGNOFF_OUT)/barisal_lvd/report.json:
 # the manifest records the failures before the target fails.
 MODE_SDC = openroad -python -exit scripts/handoff/mode_sdc.py
 
-handoff: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS)
+# The hand-off is release 1.2's, made in its copy. handoff-views makes that
+# of the layouts in the folder where it runs, release 1.1's here.
+ifeq ($(R12_COPY),)
+handoff:
+	$(R12_MAKE) handoff-views
+	rm -rf $(HANDOFF_DIR) && cp -a $(R12_BUILD)/handoff $(HANDOFF_DIR)
+else
+handoff: handoff-views
+endif
+
+handoff-views: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/lvd_engine $(HANDOFF_DIR)/barisal_lvd $(HANDOFF_DIR)/ir \
 	    $(HANDOFF_READS) $(HANDOFF_LOGS)
 
@@ -145,5 +155,5 @@ $(HANDOFF_BAD)/passed: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS)
 	    barisal_lvd.func.sdc barisal_lvd.shift.sdc --output $(@D)/manifest/manifest.txt,$(@D)/manifest.log)
 	touch $@
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-views handoff-bad
 handoff-bad: $(HANDOFF_BAD)/passed
