@@ -69,6 +69,9 @@ for cell in final.each_cell():
         print(f"error: cell {cell.name} is not placed")
         errors += 1
 
-final.write(gds_file)
+# Without time stamps, the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)
 print(f"wrote {gds_file}: {sum(1 for _ in final.each_cell())} cells, {errors} errors")
 sys.exit(1 if errors else 0)

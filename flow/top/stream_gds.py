@@ -102,6 +102,9 @@ if engines != 8:
     print(f"error: {engines} engines placed, not 8")
     errors += 1
 
-final.write(gds_file)
+# Without time stamps, the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)
 print(f"wrote {gds_file}: {sum(1 for _ in final.each_cell())} cells, {engines} engines, {errors} errors")
 sys.exit(1 if errors else 0)
