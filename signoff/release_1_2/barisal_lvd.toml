@@ -19,15 +19,19 @@ base = ".."
 # ==============================================================================
 # The netlist may change only at the cells that eco/release_1_2/top.changes
 # rewires: one spare AO22 in each of clusters spare_bay_0 and spare_spine_3,
-# the two registers of ENABLE that have a reset, and the three gates that
-# read the revision bits which change, now from the opposite tie cells.
+# the two registers of ENABLE that have a reset, the three gates that read
+# the revision bits which change, and the opposite tie cells that now drive
+# those bits. Release 1.1 places the opposite tie cells with no connection,
+# so the netlist item counts them as added.
 [frozen]
 start  = "$base/barisal_lvd/final/barisal_lvd.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline", "netlist"]
 except = ["spare_bay_0_ao22_0", "spare_spine_3_ao22_0",
           "u_apb.ctrl_enable_q$_DFFE_PP_", "u_apb.u_ctrl_cdc.dst_data[0]$_SDFFE_PP1P_",
-          "_19561_", "_19564_", "_23094_"]
-reason = "release 1.2 by metal alone: three revision bits move onto their opposite tie cells, and the two ENABLE registers with a reset take their input through a spare AO22 of the nearest cluster, so every cell, fill cell, port and pin stays where release 1.1 placed it"
+          "_19561_", "_19564_", "_23094_",
+          "u_revision.u_id_version_0.g_high.u_tie_opposite", "u_revision.u_id_version_1.g_low.u_tie_opposite",
+          "u_revision.u_tap_version_0.g_low.u_tie_opposite"]
+reason = "release 1.2 by metal alone: three revision bits move onto their opposite tie cells, placed unconnected in release 1.1, and the two ENABLE registers with a reset take their input through a spare AO22 of the nearest cluster, so every cell, fill cell, port and pin stays where release 1.1 placed it"
 
 # ==============================================================================
 # Targets of the change
