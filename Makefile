@@ -63,6 +63,9 @@ R12_FINALS  := $(addprefix build/lvd_engine/final/lvd_engine,.odb .def .v .sdc .
                $(addprefix build/barisal_lvd/final/barisal_lvd,.odb .def .v .sdc .spef)
 R12_MAKE     = $(MAKE) -C $(R12_DIR) $(addprefix -o ,$(R12_FINALS))
 
+# Make passes no -o to a make that it calls, so the copy repeats them
+R12_KEEP    := $(if $(R12_COPY),$(addprefix -o ,$(R12_FINALS)))
+
 
 # LIST_ACS is left at the RTL's value in the flow
 ENGINE_PARAMS :=
@@ -357,14 +360,22 @@ signoff-own:
 # Runs at the release bars, in folders of their own. The top's run reads the
 # engine's whole run of the same layouts.
 release-runs:
-	@mkdir -p $(ENGINE_DIR)/logs $(TOP_DIR)/logs
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG)/lvd_engine.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/lvd_engine \
-	    > $(ENGINE_DIR)/logs/release.log 2>&1 || status=1; \
-	signoff run $(SIGNOFF_CONFIG)/barisal_lvd.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/barisal_lvd \
-	    > $(TOP_DIR)/logs/release.log 2>&1 || status=1; \
-	tail -1 $(ENGINE_DIR)/logs/release.log $(TOP_DIR)/logs/release.log; \
+	$(MAKE) $(R12_KEEP) release-engine || status=1; \
+	$(MAKE) $(R12_KEEP) release-top || status=1; \
 	exit $$status
+
+release-engine:
+	@mkdir -p $(ENGINE_DIR)/logs
+	signoff run $(SIGNOFF_CONFIG)/lvd_engine.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/lvd_engine \
+	    > $(ENGINE_DIR)/logs/release.log 2>&1 || { tail -1 $(ENGINE_DIR)/logs/release.log; false; }
+	tail -1 $(ENGINE_DIR)/logs/release.log
+
+release-top:
+	@mkdir -p $(TOP_DIR)/logs
+	signoff run $(SIGNOFF_CONFIG)/barisal_lvd.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/barisal_lvd \
+	    > $(TOP_DIR)/logs/release.log 2>&1 || { tail -1 $(TOP_DIR)/logs/release.log; false; }
+	tail -1 $(TOP_DIR)/logs/release.log
 
 # The top's sign-off reads the bump feed points from a committed copy of the
 # list that the grid stage writes, and stops while the two differ.
@@ -376,7 +387,7 @@ bump-sources: $(TOP_DIR)/2_grid.odb
 bump-sources-check: $(TOP_DIR)/2_grid.odb
 	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/bump_sources.toml $(BUMP_SOURCES)
 
-.PHONY: bump-sources bump-sources-check signoff-own signoff-own-both release-runs
+.PHONY: bump-sources bump-sources-check signoff-own signoff-own-both release-runs release-engine release-top
 
 # Each run keeps its own folder. The release 1.2 copy signs off with its own
 # configurations.
@@ -389,7 +400,9 @@ signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL).gds $(ENGINE_VIEWS)/lvd_engine
 	signoff run $(SIGNOFF_CONFIG)/lvd_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lvd_engine > $(ENGINE_DIR)/logs/signoff.log 2>&1 \
 	    || { tail -5 $(ENGINE_DIR)/logs/signoff.log; false; }
 
-signoff-top: $(TOP_NETLIST) $(TOP_FINAL).gds bump-sources-check
+# The copy's top is release 1.1's with its metal changed, so its bumps are
+# those checked here.
+signoff-top: $(TOP_NETLIST) $(TOP_FINAL).gds $(if $(R12_COPY),,bump-sources-check)
 	@mkdir -p $(TOP_DIR)/logs
 	signoff run $(SIGNOFF_CONFIG)/barisal_lvd.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/barisal_lvd > $(TOP_DIR)/logs/signoff.log 2>&1 \
 	    || { tail -5 $(TOP_DIR)/logs/signoff.log; false; }
@@ -520,6 +533,12 @@ r12-bench-%:
 r12-release-runs:
 	$(R12_MAKE) release-runs
 
+r12-release-engine:
+	$(R12_MAKE) release-engine
+
+r12-release-top:
+	$(R12_MAKE) release-top
+
 # The own checks of the copy's netlists, and the spares and revision bits
 # of both 1.2 layouts
 r12-signoff-own:
@@ -560,5 +579,6 @@ r12-ir-maps:
 	cp $(addprefix $(R12_DIR)/,$(IR_MAPS)) doc/images/release_1_2/
 
 .PHONY: r12-tree release-1-2 r12-layout-engine r12-layout-top r12-signoff-engine r12-signoff-top r12-release-runs \
+        r12-release-engine r12-release-top \
         r12-signoff-own r12-check-floorplan r12-check-floorplan-bad r12-ir-maps
 

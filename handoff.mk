@@ -31,10 +31,10 @@ $(TOP_FINAL).spef $(TOP_FINAL).sdc: $(TOP_FINAL).def
 # so a report that exists is taken. ir_sheet.py refuses a report whose run
 # read another GDS.
 $(SIGNOFF_OUT)/lvd_engine/report.json:
-	$(MAKE) signoff-engine || test -f $@
+	$(MAKE) $(R12_KEEP) signoff-engine || test -f $@
 
 $(SIGNOFF_OUT)/barisal_lvd/report.json:
-	$(MAKE) signoff-top || test -f $@
+	$(MAKE) $(R12_KEEP) signoff-top || test -f $@
 
 # ----------------------------------------------------------------------------
 # Hand-off
