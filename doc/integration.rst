@@ -180,6 +180,30 @@ demapper must therefore share ``rst_n`` with the block and restart its
 transfer with a first beat. At power-up all three resets can be held
 together, with ``core_clk`` and ``pclk`` running for the four cycles.
 
+3.3 Start-up sequence
+---------------------
+
+The block takes no candidate until software enables it. The table below
+gives the sequence from power-up.
+
+.. table:: Start-up sequence
+
+   ====  ==================================================  ==========================================
+   Step  Action                                              Result
+   ====  ==================================================  ==========================================
+   1     Hold ``rst_n``, ``presetn`` and ``trst_n`` low for  every domain in reset, CTRL = 0x0000_FF00
+         four cycles of ``core_clk`` and ``pclk``
+   2     Release the three resets                            ``pready`` rises, ``llr_ready`` stays low
+   3     Read the ID register                                0x4C56_0128 in release 1.2
+   4     Write CTRL = 0x0000_FF01 (ENGINE_MASK and ENABLE)   ``llr_ready`` rises within four ``pclk``
+                                                             and four ``core_clk`` cycles
+   5     Send candidates                                     results on the east edge
+   ====  ==================================================  ==========================================
+
+Release 1.1 reset CTRL to 0x0000_FF01, so its block took candidates
+straight after reset. The write of step 4 does no harm there, and one
+start-up sequence serves both releases.
+
 4 Port timing
 =============
 

@@ -54,7 +54,9 @@ candidate and start its next transfer with a first beat.
 
 An APB reset returns CTRL to its default, which the core takes up within
 four ``pclk`` and four ``core_clk`` cycles after release. Candidates in
-flight complete. ``pready`` is low from the third rising edge of ``pclk``
+flight complete. From release 1.2 the default has ENABLE = 0, so the block
+takes no new candidate after an APB reset until software writes ENABLE
+again. ``pready`` is low from the third rising edge of ``pclk``
 after ``presetn`` falls until two cycles after the synchronized reset
 ends.
 
@@ -196,10 +198,10 @@ nothing. ``pstrb`` selects the bytes written. ``pprot`` is ignored.
    ======  ==========  ====  ============  =========================================
    Offset  Name        Type  Reset         Fields
    ======  ==========  ====  ============  =========================================
-   0x000   ID          RO    0x4C56_011P   bits 31:16 block code 0x4C56;
+   0x000   ID          RO    0x4C56_012P   bits 31:16 block code 0x4C56;
                                            bits 11:4 VERSION (5.1); bits 3:0 the
                                            engines' LIST_ACS (P); other bits 0
-   0x004   CTRL        RW    0x0000_FF01   bit 0 ENABLE: take new candidates;
+   0x004   CTRL        RW    0x0000_FF00   bit 0 ENABLE: take new candidates;
                                            bits 15:8 ENGINE_MASK: engines that may
                                            receive candidates; other bits read 0
    0x008   STATUS      RO    --            bits 7:0 engine holds a candidate;
@@ -220,6 +222,13 @@ ENABLE = 0 holds ``llr_ready`` low at the next first beat. A candidate whose
 first beat has been accepted completes. ENGINE_MASK = 0 with ENABLE = 1
 leaves candidates waiting in the top.
 
+ENABLE resets to 0 from release 1.2, in the register and in its core-side
+copy, so ``llr_ready`` stays low after reset until software writes CTRL.
+The start-up write is CTRL = 0x0000_FF01 for all eight engines, or
+ENGINE_MASK and ENABLE = 1 in one write. Release 1.1 reset CTRL to
+0x0000_FF01 and took candidates without that write. The core-side copy
+takes a written value within four ``pclk`` and four ``core_clk`` cycles.
+
 5.1 Version fields
 ------------------
 
@@ -232,16 +241,16 @@ gives.
 .. table:: Version fields
 
    ========  ============  =====  ======================================  ===========
-   Field     Register      Width  Encoding                                Release 1.1
+   Field     Register      Width  Encoding                                Release 1.2
    ========  ============  =====  ======================================  ===========
-   VERSION   ID 11:4       8      major in bits 11:8, minor in bits 7:4   0x11
-                                  (release 1.0 read 0x10)
-   version   IDCODE 31:28  4      releases counted from 1 (release 1.0    2
-                                  read 1)
+   VERSION   ID 11:4       8      major in bits 11:8, minor in bits 7:4   0x12
+                                  (release 1.0 read 0x10, 1.1 read 0x11)
+   version   IDCODE 31:28  4      releases counted from 1 (release 1.0    3
+                                  read 1, 1.1 read 2)
    ========  ============  =====  ======================================  ===========
 
-Release 1.1 therefore reads ID = 0x4C56_0118 with P = 8, and IDCODE =
-0x2B1D_0001.
+Release 1.2 therefore reads ID = 0x4C56_0128 with P = 8, and IDCODE =
+0x3B1D_0001.
 
 6 Test access port
 ==================
@@ -257,7 +266,7 @@ register that captures 0001. It has no boundary-scan register.
    ======  ============  ======  =============================================
    Code    Name          Length  Data register
    ======  ============  ======  =============================================
-   0001    IDCODE        32      0x2B1D_0001 in release 1.1 (bits 31:28
+   0001    IDCODE        32      0x3B1D_0001 in release 1.2 (bits 31:28
                                  version, 5.1; bits 27:12 part 0xB1D0; bits
                                  11:1 manufacturer 0; bit 0 1), selected in
                                  Test-Logic-Reset

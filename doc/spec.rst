@@ -142,11 +142,18 @@ Every accepted candidate gives exactly one result.
    87:86   ERROR     0 decoded, 1 K out of range, 2 reserved ECODE,
                      3 framing
    94:88   K         the descriptor's K field, as received
-   95      --        0
+   95      AMBIG     1 when more than one of the four list paths matches
+                     its mask (0 when PASS is 0, and in error results)
    ======  ========  =====================================================
 
 A decoded result with PASS = 0 carries the rank-0 path's information bits.
-An error result carries zeros in INFO, PASS, RANK, DIST and ENGINE.
+An error result carries zeros in INFO, PASS, RANK, DIST, ENGINE and AMBIG.
+
+AMBIG is new in release 1.2. Release 1.1 reads 0 in bit 95, so software
+written for it is unaffected. A list decoder's false-alarm rate grows with
+the list size, and a second matching path marks a result that the DCI
+parser should treat as unreliable. The released path is the same with
+AMBIG = 1 or 0.
 
 3.3 Descriptor and framing errors
 ---------------------------------
@@ -300,7 +307,8 @@ to p* (mod K):
 Each path's CRC is then checked as in Section 2.2. The result releases the
 lowest rank whose CRC matches, with PASS = 1, RANK = k and
 ``DIST = (L[s_p][k] - L[s_p][0]) mod 1024``. When no rank matches, the result
-has PASS = 0, RANK = 0, DIST = 0 and rank 0's information bits.
+has PASS = 0, RANK = 0, DIST = 0 and rank 0's information bits. AMBIG is 1
+when the CRCs of two or more of the four ranks match.
 
 6 Engine schedule
 =================
@@ -555,6 +563,14 @@ differs by more than 405. Its self-test compares the interleaver positions
 q(i) with a direct interleaver that writes and removes the dummy bits, and
 decodes clean candidates of every K and ECODE. In the committed vectors the
 largest spread seen is 240.
+
+In release 1.2 the model also sets AMBIG (Section 3.2), and its generator
+writes ambiguous candidates (``eng_ambig`` and ``top_ambig``). Each is built
+from two information words a and a + d, where d is a weight-4 word of the
+CRC code, so that both carry the same masked CRC, and the code bits where
+the two encodings differ are erased, so that both paths lie in the list.
+The release 1.2 model, vectors and benches are the patches of
+``eco/release_1_2``. The release 1.1 model leaves bit 95 at 0.
 
 Clean candidates at aggregation level 1 with K = 70 and 71 (code rates of
 0.97 and 0.99) fail often in both the model and the floating-point decoder,
@@ -888,3 +904,69 @@ spares' inputs off their tie nets, routes the touched nets incrementally and
 writes a new final database and GDS, from which the next change starts. It
 adds, removes, resizes and moves no cell, so that the base layers stay as
 they are.
+
+14.5 Release 1.2
+----------------
+
+Release 1.2 (AMBIG in Section 3.2, the CTRL reset value and version fields
+of the interface) was made by metal alone on the release 1.1 databases. No
+register was added. The registers of result bit 95 are in the release 1.1
+netlists, because synthesis keeps a register without reset whose input is
+a constant, its value before the first load being unknown. The clock tree,
+the scan chains and their lengths in Section 10 therefore stay as they are.
+The match signals, select and reset levels were found in the release 1.1
+netlists by simulating their gates, and the equivalence of each changed
+netlist with the patched RTL is shown by its sign-off run.
+
+In the engine, the CRC checker's register of bit 95 loaded 0 on select and
+held its value otherwise. It now loads AMBIG, formed by eight gates of
+cluster ``spare_traceback_4`` from the four path matches (m0 to m3) and
+select. The table below gives each gate with the Manhattan distance from
+the cell to the driver of each input, and to the farthest load of its
+output.
+
+.. table:: Engine gates of release 1.2
+
+   ==============  ======  ========================================  ==============================
+   Spare           Cell    Function                                  Distances (um)
+   ==============  ======  ========================================  ==============================
+   ``nor2_0``      NOR2    m0 and m1                                 8.0, 6.3 in; 3.6 out
+   ``nand2_0``     NAND2   m0 or m1                                  5.8, 7.2 in; 5.8 out
+   ``inv1_0``      INV     not m3                                    13.4 in; 4.4 out
+   ``nand2_1``     NAND2   m2 or m3                                  3.2, 4.4 in; 5.3 out
+   ``aoi21_0``     AOI21   not ((m0 or m1) and (m2 or m3) or         5.8, 5.3, 3.6 in; 5.0 out
+                           (m0 and m1))
+   ``oai21_0``     OAI21   AMBIG, adding m2 and m3                   3.0, 4.0, 5.0 in; 0.5 out
+   ``nand2_2``     NAND2   not (select and AMBIG)                    21.0, 0.5 in; 1.5 out
+   ``oai21_1``     OAI21   select ? AMBIG : held bit, to the         23.0, 22.5, 1.5 in; 23.0 out
+                           register's input
+   ==============  ======  ========================================  ==============================
+
+The register's old input gate keeps its inputs, with its output open. The
+engine's result register copies bit 95 as it copies the other bits, and
+the top carries it to ``res_data[95]`` unchanged, so the top needs no gate
+for AMBIG.
+
+In the top, the two registers of ENABLE that have a reset, ``ctrl_enable_q``
+on ``pclk`` and the core-side copy ``dst_data[0]`` of the crossing, each
+take their old input ANDed with their domain's reset level, so that a reset
+loads 0 and nothing else changes. The crossing's shadow register has no
+reset, in release 1.1 as in 1.2. Each AND is a spare AO22 with its second
+pair on the cluster's tie-low net, as the table below gives. Three revision
+bits move onto their opposite tie cells: ID VERSION bits 0 and 1 and the
+IDCODE version bit 0.
+
+.. table:: Top gates of release 1.2
+
+   =========================  ======  ================================  ==========================
+   Spare                      Cell    Function                          Distances (um)
+   =========================  ======  ================================  ==========================
+   ``spare_bay_0_ao22_0``     AO22    ENABLE input and ``apb_rst_n``    17.2, 9.6 in; 17.8 out
+   ``spare_spine_3_ao22_0``   AO22    core copy input and               24.0, 5.8 in; 23.6 out
+                                      ``core_rst_n``
+   =========================  ======  ================================  ==========================
+
+After the change, the engine's cluster ``spare_traceback_4`` has 32 free
+cells of 40, and the top's ``spare_bay_0`` and ``spare_spine_3`` 39 each.
+Every kind of spare cell is still free in every cluster, so the reach of
+Section 14.2 holds for each kind.
