@@ -1,16 +1,14 @@
 diff --git a/design.json b/design.json
-index f7a3d4c..2e10e9b 100644
+index f7a3d4c..62835bd 100644
 --- a/design.json
 +++ b/design.json
-@@ -42,7 +42,10 @@
+@@ -42,7 +42,8 @@
        "+test=apb",
        "+test=bist",
        "+test=backpressure",
 -      "+test=lists"
 +      "+test=lists",
-+      "+test=ambig",
-+      "+test=enable",
-+      "+test=version"
++      "+test=ambig"
      ]
    },
    "spec": "doc/spec.rst",
@@ -27,7 +25,7 @@ index bb2275e..99a4ff6 100644
      ]
    },
 diff --git a/tb/barisal_lvd_tb.sv b/tb/barisal_lvd_tb.sv
-index 972edfb..d0adf5c 100644
+index 972edfb..ef36457 100644
 --- a/tb/barisal_lvd_tb.sv
 +++ b/tb/barisal_lvd_tb.sv
 @@ -28,12 +28,17 @@ module barisal_lvd_tb;
@@ -99,15 +97,30 @@ index 972edfb..d0adf5c 100644
      // Counters may lag by eight APB and four core cycles.
      task automatic check_counters();
          logic [31:0] candidates;
-@@ -1240,6 +1263,7 @@ module barisal_lvd_tb;
+@@ -1239,16 +1262,30 @@ module barisal_lvd_tb;
+     // Runs
      // ========================================================================
  
++    // The start-up sequence of the integration notes. Release 1.2 resets
++    // CTRL with ENABLE = 0, so the block takes nothing until the start-up
++    // write, even with ENGINE_MASK set.
      task automatic run_smoke();
-+        start_up(8'hFF);
          load_vectors("top_smoke.hex", record_limit(0));
++        apb_check(ADDR_CTRL, CTRL_DEFAULT, 32'hFFFF_FFFF);
++        check_versions();
          start_stream(0, record_count);
++        check_held(ENABLE_HOLD, "after reset, before any CTRL write");
++        apb_write(ADDR_CTRL, 32'h0000_FF00, 4'b1111);
++        check_held(ENABLE_HOLD, "after a CTRL write with ENABLE = 0");
++
++        // Traffic flows once ENABLE is written
++        start_up(8'hFF);
          wait_stream(400000);
-@@ -1249,6 +1273,7 @@ module barisal_lvd_tb;
+         wait_drain(40000);
+         final_quiet(300);
++        if (candidate_count != record_count)
++            report_error($sformatf("%0d of %0d records were accepted after ENABLE", candidate_count, record_count));
+         check_counters();
      endtask
  
      task automatic run_workload();
@@ -115,7 +128,7 @@ index 972edfb..d0adf5c 100644
          read_list_acs();
          $display("FIGURE list_acs %0d", list_acs);
          load_vectors("top_workload.hex", record_limit(120));
-@@ -1257,6 +1282,7 @@ module barisal_lvd_tb;
+@@ -1257,6 +1294,7 @@ module barisal_lvd_tb;
          wait_drain(40000);
          final_quiet(300);
          report_interval("k80_cycles", 0, candidate_count, 240.0 * 64.0 / list_acs + 300.0);
@@ -123,7 +136,7 @@ index 972edfb..d0adf5c 100644
          check_transfer_times(0, candidate_count);
          check_counters();
      endtask
-@@ -1266,6 +1292,7 @@ module barisal_lvd_tb;
+@@ -1266,6 +1304,7 @@ module barisal_lvd_tb;
          real burst_ns;
          int  carriers;
  
@@ -131,7 +144,7 @@ index 972edfb..d0adf5c 100644
          read_list_acs();
          if (list_acs == 4)
              load_vectors("top_burst3.hex", record_limit(0));
-@@ -1292,6 +1319,7 @@ module barisal_lvd_tb;
+@@ -1292,6 +1331,7 @@ module barisal_lvd_tb;
      endtask
  
      task automatic run_random();
@@ -139,7 +152,7 @@ index 972edfb..d0adf5c 100644
          gap_percent   = 30;
          ready_percent = 60;
          load_vectors("top_random.hex", record_limit(0));
-@@ -1306,6 +1334,7 @@ module barisal_lvd_tb;
+@@ -1306,6 +1346,7 @@ module barisal_lvd_tb;
      task automatic run_errors();
          int error_records;
  
@@ -147,7 +160,7 @@ index 972edfb..d0adf5c 100644
          gap_percent   = 10;
          ready_percent = 80;
          load_vectors("top_errors.hex", record_limit(0));
-@@ -1330,6 +1359,7 @@ module barisal_lvd_tb;
+@@ -1330,6 +1371,7 @@ module barisal_lvd_tb;
      task automatic run_k24();
          logic [7:0] used;
  
@@ -155,7 +168,7 @@ index 972edfb..d0adf5c 100644
          read_list_acs();
          load_vectors("top_k24.hex", record_limit(0));
          start_stream(0, record_count);
-@@ -1347,6 +1377,7 @@ module barisal_lvd_tb;
+@@ -1347,6 +1389,7 @@ module barisal_lvd_tb;
      task automatic run_backpressure();
          int pattern [8];
  
@@ -163,7 +176,7 @@ index 972edfb..d0adf5c 100644
          pattern = '{3000, 40, 1500, 3, 800, 1, 2500, 12};
          load_vectors("top_random.hex", record_limit(60));
          set_res_ready(1'b0);
-@@ -1399,6 +1430,7 @@ module barisal_lvd_tb;
+@@ -1399,6 +1442,7 @@ module barisal_lvd_tb;
      endtask
  
      task automatic run_lists();
@@ -171,7 +184,7 @@ index 972edfb..d0adf5c 100644
          load_vectors("top_lists.hex", record_limit(0));
          start_stream(0, record_count);
          wait_stream(1000000);
-@@ -1409,6 +1441,54 @@ module barisal_lvd_tb;
+@@ -1409,6 +1453,54 @@ module barisal_lvd_tb;
          check_counters();
      endtask
  
@@ -226,7 +239,7 @@ index 972edfb..d0adf5c 100644
      // ------------------------------------------------------------------------
      // Resets of each domain
      // ------------------------------------------------------------------------
-@@ -1421,10 +1501,10 @@ module barisal_lvd_tb;
+@@ -1421,10 +1513,10 @@ module barisal_lvd_tb;
          real         apb_reset_ns;
          logic [31:0] data;
  
@@ -238,7 +251,7 @@ index 972edfb..d0adf5c 100644
          start_stream(0, 10);
          wait_stream(100000);
          waited = 0;
-@@ -1492,7 +1572,7 @@ module barisal_lvd_tb;
+@@ -1492,7 +1584,7 @@ module barisal_lvd_tb;
              @(posedge core_clk);
          if (candidate_count != phase_start)
              report_error("a candidate was taken after a core reset with ENABLE = 0");
@@ -247,7 +260,7 @@ index 972edfb..d0adf5c 100644
          wait_stream(20000);
          wait_drain(40000);
          next += 1;
-@@ -1518,6 +1598,10 @@ module barisal_lvd_tb;
+@@ -1518,6 +1610,10 @@ module barisal_lvd_tb;
          apb_check(ADDR_CTRL, CTRL_DEFAULT, 32'hFFFF_FFFF);
          apb_read(ADDR_ID, data);
          check_id_fields(data, "after an APB reset");
@@ -258,7 +271,7 @@ index 972edfb..d0adf5c 100644
          wait_stream(400000);
          wait_drain(40000);
          for (int serial = phase_start; serial < candidate_count; serial++)
-@@ -1554,13 +1638,14 @@ module barisal_lvd_tb;
+@@ -1554,13 +1650,14 @@ module barisal_lvd_tb;
          real         settled_ns;
          logic [11:0] unmapped [8];
  
@@ -275,7 +288,7 @@ index 972edfb..d0adf5c 100644
          apb_check(ADDR_STATUS, 32'd0, 32'h0001_FFFF);
          apb_check(ADDR_CANDIDATES, 32'd0, 32'hFFFF_FFFF);
          apb_check(ADDR_OUTCOMES, 32'd0, 32'hFFFF_FFFF);
-@@ -1580,7 +1665,7 @@ module barisal_lvd_tb;
+@@ -1580,7 +1677,7 @@ module barisal_lvd_tb;
          if (data[3:0] !== 4'(list_acs))
              report_error($sformatf("ID after refused writes reads %h: LIST_ACS (bits 3:0) is %h, expected %h",
                                     data, data[3:0], 4'(list_acs)));
@@ -284,7 +297,7 @@ index 972edfb..d0adf5c 100644
          apb_check(ADDR_CANDIDATES, 32'd0, 32'hFFFF_FFFF);
          apb_check(ADDR_OUTCOMES, 32'd0, 32'hFFFF_FFFF);
  
-@@ -1597,8 +1682,8 @@ module barisal_lvd_tb;
+@@ -1597,8 +1694,8 @@ module barisal_lvd_tb;
          apb_check(ADDR_CTRL, 32'h0000_A500, 32'hFFFF_FFFF);
          apb_write(ADDR_CTRL, 32'h0000_5A01, 4'b0001);
          apb_check(ADDR_CTRL, 32'h0000_A501, 32'hFFFF_FFFF);
@@ -295,7 +308,7 @@ index 972edfb..d0adf5c 100644
  
          // Dispatch order and STATUS while no result can leave
          set_res_ready(1'b0);
-@@ -1643,7 +1728,7 @@ module barisal_lvd_tb;
+@@ -1643,7 +1740,7 @@ module barisal_lvd_tb;
          first += 4;
  
          // ENABLE = 0 stops the next first beat only
@@ -304,7 +317,7 @@ index 972edfb..d0adf5c 100644
          repeat (10)
              @(posedge pclk);
          longest = longest_record(first, record_count - first);
-@@ -1665,7 +1750,7 @@ module barisal_lvd_tb;
+@@ -1665,7 +1762,7 @@ module barisal_lvd_tb;
          end
          if (candidate_count != accepted_before)
              report_error("a first beat was taken with ENABLE = 0");
@@ -313,7 +326,7 @@ index 972edfb..d0adf5c 100644
          wait_stream(20000);
          wait_drain(40000);
          first += 2;
-@@ -1682,7 +1767,7 @@ module barisal_lvd_tb;
+@@ -1682,7 +1779,7 @@ module barisal_lvd_tb;
          if (outstanding != 1)
              report_error("a candidate was decoded with ENGINE_MASK = 0");
          apb_check(ADDR_STATUS, 32'd0, 32'h0000_00FF);
@@ -322,7 +335,7 @@ index 972edfb..d0adf5c 100644
          wait_drain(40000);
          first += 1;
  
-@@ -1691,6 +1776,76 @@ module barisal_lvd_tb;
+@@ -1691,6 +1788,55 @@ module barisal_lvd_tb;
          check_counters();
      endtask
  
@@ -354,33 +367,12 @@ index 972edfb..d0adf5c 100644
 +                 $realtime, cycles, offered, when);
 +    endtask
 +
-+    // Release 1.2 resets CTRL with ENABLE = 0, so the block takes nothing
-+    // until the start-up write, even with ENGINE_MASK set.
-+    task automatic run_enable();
-+        load_vectors("top_smoke.hex", record_limit(0));
-+        apb_check(ADDR_CTRL, CTRL_DEFAULT, 32'hFFFF_FFFF);
-+        start_stream(0, record_count);
-+        check_held(ENABLE_HOLD, "after reset, before any CTRL write");
-+        apb_write(ADDR_CTRL, 32'h0000_FF00, 4'b1111);
-+        check_held(ENABLE_HOLD, "after a CTRL write with ENABLE = 0");
-+
-+        // Traffic flows once ENABLE is written
-+        start_up(8'hFF);
-+        wait_stream(400000);
-+        wait_drain(40000);
-+        final_quiet(300);
-+        if (candidate_count != record_count)
-+            report_error($sformatf("%0d of %0d records were accepted after ENABLE", candidate_count, record_count));
-+        check_counters();
-+    endtask
-+
 +    // Both version fields read release 1.2
-+    task automatic run_version();
++    task automatic check_versions();
 +        logic [31:0]  id;
 +        logic [31:0]  expected;
 +        logic [127:0] captured;
 +
-+        start_up(8'hFF);
 +        apb_read(ADDR_ID, id);
 +        check_id_fields(id, "at start");
 +        expected = {ID_BLOCK, 4'h0, ID_VERSION, id[3:0]};
@@ -399,7 +391,7 @@ index 972edfb..d0adf5c 100644
      // ------------------------------------------------------------------------
      // Memory BIST
      // ------------------------------------------------------------------------
-@@ -1761,6 +1916,7 @@ module barisal_lvd_tb;
+@@ -1761,6 +1907,7 @@ module barisal_lvd_tb;
          int          phase_start;
          int          waited;
  
@@ -407,7 +399,7 @@ index 972edfb..d0adf5c 100644
          load_vectors("top_random.hex", record_limit(0));
  
          // TAP basics
-@@ -1945,6 +2101,7 @@ module barisal_lvd_tb;
+@@ -1945,6 +2092,7 @@ module barisal_lvd_tb;
          int          engine;
          logic [95:0] planted;
  
@@ -415,23 +407,19 @@ index 972edfb..d0adf5c 100644
          if (!$value$plusargs("bist_engine=%d", engine))
              engine = 5;
          planted = expected_fail_flags(8'hFF, 1'b0) | expected_fail_flags(8'hFF, 1'b1);
-@@ -2007,6 +2164,9 @@ module barisal_lvd_tb;
+@@ -2007,6 +2155,7 @@ module barisal_lvd_tb;
              "resets":       watchdog_ns = 150000.0;
              "backpressure": watchdog_ns = 150000.0;
              "lists":        watchdog_ns = 100000.0;
-+            "enable":       watchdog_ns = 60000.0;
-+            "version":      watchdog_ns = 50000.0;
 +            "ambig":        watchdog_ns = 100000.0;
              "workload":     watchdog_ns = 200000.0;
              "random":       watchdog_ns = 200000.0;
              "burst":        watchdog_ns = 250000.0;
-@@ -2028,6 +2188,9 @@ module barisal_lvd_tb;
+@@ -2028,6 +2177,7 @@ module barisal_lvd_tb;
              "bist_faults":  run_bist_faults();
              "backpressure": run_backpressure();
              "lists":        run_lists();
 +            "ambig":        run_ambig();
-+            "enable":       run_enable();
-+            "version":      run_version();
              default:        report_error($sformatf("unknown test %s", test_name));
          endcase
  
