@@ -19,6 +19,26 @@ barisal_lvd,setup_slack_ns,0.107396
 barisal_lvd,synth_cells,18289
 barisal_lvd,timed_endpoints,23434
 barisal_lvd,wire_length_um,299367
+barisal_lvd-release_1_2,bench_burst_ns,64654
+barisal_lvd-release_1_2,bench_k24_cycles,777
+barisal_lvd-release_1_2,bench_k80_cycles,2054
+barisal_lvd-release_1_2,bench_list_acs,8
+barisal_lvd-release_1_2,bench_steady_from_ns,6815
+barisal_lvd-release_1_2,bench_steady_to_ns,34779
+barisal_lvd-release_1_2,cell_area_um2,4037.62
+barisal_lvd-release_1_2,core_area_um2,197680
+barisal_lvd-release_1_2,die_area_um2,198359
+barisal_lvd-release_1_2,excepted_endpoints,1144
+barisal_lvd-release_1_2,exceptions,25
+barisal_lvd-release_1_2,hold_slack_ns,0.004242
+barisal_lvd-release_1_2,k80_cycles_over_bound,-166
+barisal_lvd-release_1_2,max_delays_ns,16.111
+barisal_lvd-release_1_2,period_ns,1.111
+barisal_lvd-release_1_2,power_mw,693.054
+barisal_lvd-release_1_2,setup_slack_ns,0.107402
+barisal_lvd-release_1_2,synth_cells,18255
+barisal_lvd-release_1_2,timed_endpoints,23434
+barisal_lvd-release_1_2,wire_length_um,299448
 lvd_engine,bench_k80_cycles,2054
 lvd_engine,bench_list_acs,8
 lvd_engine,bench_steady_from_ns,20841
@@ -37,3 +57,21 @@ lvd_engine,setup_slack_ns,0.14805
 lvd_engine,synth_cells,26404
 lvd_engine,timed_endpoints,24282
 lvd_engine,wire_length_um,316090
+lvd_engine-release_1_2,bench_k80_cycles,2054
+lvd_engine-release_1_2,bench_list_acs,8
+lvd_engine-release_1_2,bench_steady_from_ns,20841
+lvd_engine-release_1_2,bench_steady_to_ns,274143
+lvd_engine-release_1_2,cell_area_um2,4406.47
+lvd_engine-release_1_2,core_area_um2,17588.4
+lvd_engine-release_1_2,die_area_um2,17588.4
+lvd_engine-release_1_2,excepted_endpoints,8
+lvd_engine-release_1_2,exceptions,4
+lvd_engine-release_1_2,hold_slack_ns,0.011892
+lvd_engine-release_1_2,k80_cycles_over_bound,-166
+lvd_engine-release_1_2,max_delays_ns,1.111
+lvd_engine-release_1_2,period_ns,1.111
+lvd_engine-release_1_2,power_mw,85.7401
+lvd_engine-release_1_2,setup_slack_ns,0.111195
+lvd_engine-release_1_2,synth_cells,26394
+lvd_engine-release_1_2,timed_endpoints,24282
+lvd_engine-release_1_2,wire_length_um,316198
