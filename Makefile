@@ -571,6 +571,11 @@ r12-check-floorplan-bad:
 	    openroad -exit scripts/check_floorplan.tcl > $(R12_BUILD)/checks/bad/version.txt 2>&1
 	grep '^FAIL  revision_ties .* id 0x12, idcode 0x3' $(R12_BUILD)/checks/bad/version.txt
 
+# Slack through the changed pins, before and after
+r12-eco-pins:
+	$(MAKE) eco-pins
+	$(R12_MAKE) eco-pins
+
 # The copy draws its maps over its own copies of the release 1.1 maps, and
 # those of release 1.2 are kept beside them.
 r12-ir-maps:
@@ -580,5 +585,5 @@ r12-ir-maps:
 
 .PHONY: r12-tree release-1-2 r12-layout-engine r12-layout-top r12-signoff-engine r12-signoff-top r12-release-runs \
         r12-release-engine r12-release-top \
-        r12-signoff-own r12-check-floorplan r12-check-floorplan-bad r12-ir-maps
+        r12-signoff-own r12-check-floorplan r12-check-floorplan-bad r12-ir-maps r12-eco-pins
 

@@ -167,6 +167,45 @@ puts $channel $skew_report
 close $channel
 
 # ------------------------------------------------------------------------------
+# Slack at named pins
+# ------------------------------------------------------------------------------
+# FLAT_PINS names a file of pin patterns, one a line. Each gets the worst
+# setup and hold slack of the paths through the pins that it matches, or
+# "none" where no path runs through them.
+proc worst_through {pins delay} {
+    with_output_to_variable text {
+        report_checks -through $pins -path_delay $delay -digits 1 -format end
+    }
+    set worst none
+    foreach line [split $text \n] {
+        if {[regexp {\s(-?[\d.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            if {$worst eq "none" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
+set pin_list [setting_from_env FLAT_PINS ""]
+if {$pin_list ne ""} {
+    set source [open $pin_list]
+    set patterns [split [string trim [read $source]] \n]
+    close $source
+    set channel [open $report_dir/pins.txt w]
+    puts $channel [format "%-70s %5s %9s %9s" pattern pins setup_ps hold_ps]
+    foreach pattern $patterns {
+        if {$pattern eq "" || [string index $pattern 0] eq "#"} continue
+        set pins [get_pins -quiet $pattern]
+        if {[llength $pins] == 0} {
+            puts "flat_timing: FAIL $mode $corner (no pin matches $pattern)"
+            exit 1
+        }
+        puts $channel [format "%-70s %5d %9s %9s" $pattern [llength $pins] \
+            [worst_through $pins max] [worst_through $pins min]]
+    }
+    close $channel
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 # The eight engines share one timing model, whose port budgets leave 30 ps
