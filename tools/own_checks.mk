@@ -155,6 +155,23 @@ $(FLAT_BAD)/passed: $(FLAT_INPUTS)
 	    $(LAYPNR) -exit scripts/flat_timing.tcl,$(@D)/cut_spef.log)
 	touch $@
 
+# Slack through the pins that release 1.2 changes, at SS for setup and FF
+# for hold, for that release's record. Release 1.1's layouts give the slack
+# before the change.
+ECO_PINS := eco/release_1_2/pins.txt
+
+$(FLAT_DIR)/pins/func/%/pins.txt: $(FLAT_INPUTS) $(ECO_PINS)
+	@mkdir -p $(FLAT_DIR)/pins
+	FLAT_MODE=func FLAT_CORNER=$* FLAT_OUT=$(FLAT_DIR)/pins FLAT_PINS=$(ECO_PINS) \
+	    $(LAYPNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/pins/$*.log 2>&1 \
+	    || { tail -3 $(FLAT_DIR)/pins/$*.log; false; }
+
+eco-pins: $(FLAT_DIR)/pins/func/SS/pins.txt $(FLAT_DIR)/pins/func/FF/pins.txt
+	paste $^ | awk 'NR == 1 {print "pattern", "pins", "setup_SS_ps", "hold_FF_ps"; next} \
+	    !/^#/ {print $$1, $$2, $$3, $$8}' | column -t | tee $(FLAT_DIR)/pins/summary.txt
+
+.PHONY: eco-pins
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
