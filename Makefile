@@ -571,6 +571,19 @@ r12-check-floorplan-bad:
 	    openroad -exit scripts/check_floorplan.tcl > $(R12_BUILD)/checks/bad/version.txt 2>&1
 	grep '^FAIL  revision_ties .* id 0x12, idcode 0x3' $(R12_BUILD)/checks/bad/version.txt
 
+# Pictures of each level's change, drawn in the copy
+# $(call r12_picture,LEVEL,DESIGN)
+define r12_picture
+	cd $(R12_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$(1) PICTURE_DEF=build/$(2)/final/$(2).def \
+	    PICTURE_REPORT=build/$(2)/final/reports/metal_eco.txt PICTURE_FILE=$(abspath doc/images/release_1_2/$(2)_change.png) \
+	    openroad -gui -exit scripts/eco/change_picture.tcl > build/$(2)/logs/change_picture.log 2>&1
+endef
+
+r12-pictures:
+	@mkdir -p doc/images/release_1_2
+	$(call r12_picture,engine,lvd_engine)
+	$(call r12_picture,top,barisal_lvd)
+
 # Slack through the changed pins, before and after
 r12-eco-pins:
 	$(MAKE) eco-pins
@@ -585,5 +598,5 @@ r12-ir-maps:
 
 .PHONY: r12-tree release-1-2 r12-layout-engine r12-layout-top r12-signoff-engine r12-signoff-top r12-release-runs \
         r12-release-engine r12-release-top \
-        r12-signoff-own r12-check-floorplan r12-check-floorplan-bad r12-ir-maps r12-eco-pins
+        r12-signoff-own r12-check-floorplan r12-check-floorplan-bad r12-ir-maps r12-eco-pins r12-pictures
 
