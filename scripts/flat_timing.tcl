@@ -169,9 +169,9 @@ close $channel
 # ------------------------------------------------------------------------------
 # Slack at named pins
 # ------------------------------------------------------------------------------
-# FLAT_PINS names a file of pin patterns, one a line. Each gets the worst
-# setup and hold slack of the paths through the pins that it matches, or
-# "none" where no path runs through them.
+# FLAT_PINS names a file of pin patterns, one a line, or of net patterns
+# after "net ". Each gets the worst setup and hold slack of the paths
+# through what it matches, or "none" where no path runs through them.
 proc worst_through {pins delay} {
     with_output_to_variable text {
         report_checks -through $pins -path_delay $delay -digits 1 -format end
@@ -191,15 +191,19 @@ if {$pin_list ne ""} {
     set patterns [split [string trim [read $source]] \n]
     close $source
     set channel [open $report_dir/pins.txt w]
-    puts $channel [format "%-70s %5s %9s %9s" pattern pins setup_ps hold_ps]
+    puts $channel [format "%-70s %5s %9s %9s" pattern matches setup_ps hold_ps]
     foreach pattern $patterns {
         if {$pattern eq "" || [string index $pattern 0] eq "#"} continue
-        set pins [get_pins -quiet $pattern]
+        if {[regexp {^net (\S+)$} $pattern -> net_pattern]} {
+            set pins [get_nets -quiet $net_pattern]
+        } else {
+            set pins [get_pins -quiet $pattern]
+        }
         if {[llength $pins] == 0} {
             puts "flat_timing: FAIL $mode $corner (no pin matches $pattern)"
             exit 1
         }
-        puts $channel [format "%-70s %5d %9s %9s" $pattern [llength $pins] \
+        puts $channel [format "%-70s %5d %9s %9s" [string map {" " ":"} $pattern] [llength $pins] \
             [worst_through $pins max] [worst_through $pins min]]
     }
     close $channel
