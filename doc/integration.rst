@@ -22,12 +22,15 @@ SS, TT and FF. No abstract or timing model of ``barisal_lvd`` itself is
 built, so the chip times the block from its netlist and parasitics with the
 engine's Liberty views.
 
-Unless a table names another source, the figures in these notes come from
-release 1.1: the engine's sign-off run S8 of layout R12 and the top's
-sign-off run TS13 of layout T10, both layouts as commit ``f70f3ff`` builds
-them. Both runs are recorded in *Runs R12 and T10: ECO provision and release
-1.1*. The SRAM power split of Section 5.5 comes from release 1.0's runs S6
-and TS11, whose power runs S8 and TS13 repeat within 0.1 mW. Each figure is
+These notes describe release 1.2. Unless a table names another source,
+their figures come from release 1.1: the engine's sign-off run S8 of
+layout R12 and the top's sign-off run TS13 of layout T10, both layouts as
+commit ``f70f3ff`` builds them, recorded in *Runs R12 and T10: ECO
+provision and release 1.1*. Release 1.2 changed those layouts by metal
+alone, and Section 7.3 gives what it changed for the chip. Its runs S10
+and TS15 are recorded in *Runs R13 and T11: release 1.2 by metal alone*.
+The SRAM power split of Section 5.5 comes from release 1.0's runs S6 and
+TS11, whose power runs S8 and TS13 repeat within 0.1 mW. Each figure is
 given once, here.
 
 2 Outline and pins
@@ -594,6 +597,35 @@ tie cell, named after it with ``_opposite``, whose output is open. Release
 by moving its loads onto the opposite cell, and *barisal-lvd interface
 specification*, Section 5.1, gives the encoding.
 
+7.3 Release 1.2
+---------------
+
+Release 1.2 was made by metal alone on the release 1.1 layouts of both
+levels, as *barisal-lvd design specification*, Section 14.5, gives. For
+the chip it changes the items in the table below, and nothing else: the
+outline, the pins, the engines' positions, the grid and the bumps are
+those of release 1.1, and the engine's abstract is the same file.
+
+.. table:: Changes of release 1.2
+
+   ==============================  ===================  ===================
+   Item                            Release 1.1          Release 1.2
+   ==============================  ===================  ===================
+   ``res_data[95]``                0                    AMBIG
+   CTRL reset value                0x0000_FF01          0x0000_FF00
+   ``llr_ready`` after reset       high once CTRL is    low until ENABLE
+                                   taken up             is written
+   VERSION, ID register            0x11                 0x12
+   IDCODE version                  2                    3
+   Engine views                    release 1.1          Liberty, netlist,
+                                                        SPEF and GDS anew
+   ==============================  ===================  ===================
+
+The engine's Liberty views differ from release 1.1's in the minimum period
+of ``core_clk`` (1,014.5 ps at SS, against 973.4 ps), which the gates of
+AMBIG set, and in the arcs of ``res_data`` by less than a picosecond. The
+start-up sequence of Section 3.3 serves both releases.
+
 8 Estimates
 ===========
 
@@ -610,16 +642,18 @@ lists them.
    Top slack (Section 4)           the engines are placed as abstracts and timed by
                                    their Liberty views. A flat analysis of the
                                    final netlists and parasitics of both levels
-                                   (layouts R12 and T10) gave setup +96.6 ps at
-                                   SS, and hold +6.0 ps at FF in functional mode
-                                   and +3.4 ps in shift mode.
+                                   gave setup +96.5 ps at SS, and hold +6.1 ps
+                                   at FF in functional mode and +3.4 ps in
+                                   shift mode, in release 1.2 (release 1.1:
+                                   +96.6, +6.0 and +3.4 ps).
    IR drop and power (Section 5)   SRAM power comes from the typical views and the
                                    macro power that the specification states, the
                                    activity from a simulation without cell delays
                                    (no glitch power)
    ==============================  ==================================================
 
-The engine is signed off (runs S8 and SR2). The top is not signed off: its
-whole run TS13 ended with SIGNOFF OPEN, every check passed but the mutant
-score of its testbench, and its run at the release bars (TSR2) fails on
-that item.
+In release 1.2 the engine is signed off (runs S10 and SR3). The top is not
+signed off: its whole run TS15 ended with SIGNOFF OPEN, every check passed
+but the mutant score of its testbench, and its run at the release bars
+(TSR3) fails on that item. Release 1.1 stood the same way (runs S8, SR2,
+TS13 and TSR2).

@@ -200,7 +200,12 @@ that the check wrote from the start and the final DEF hold the same
 164,402 instances. The three opposite tie cells, whose outputs were open at
 the start and now drive the read logic, are the likely count, but the
 figure was not traced further. In the engine, whose spares were on tie
-nets at the start, it was 0.
+nets at the start, it was 0. The frozen check of release 1.2, which makes the same
+version change, names the three cells in its netlist item:
+``u_revision.u_id_version_0.g_high.u_tie_opposite``,
+``u_revision.u_id_version_1.g_low.u_tie_opposite`` and
+``u_revision.u_tap_version_0.g_low.u_tie_opposite`` (record
+``release_1_2.rst``).
 
 4 Checks of the stage
 =====================

@@ -92,9 +92,13 @@ last global route, the router's violations and the cell area.
    R10  R9, survivor clock buffers under the macro     sign-off S3   +0.126    0.000     +0.012    103       0      4,321.8    eng_route_2_signoff.rst
    R11  R10 at the frozen outline, 133.488 um wide     sign-off S5   +0.147    0.000     +0.012    12        0      4,314.3    freeze_1_signoff.rst
    R12  R11 with sixteen spare clusters                sign-off S8   +0.148    0.000     +0.012    23        0      4,406.5    release_1_1.rst
+   R13  R12 changed by metal alone, release 1.2        sign-off S10  +0.111    0.000     +0.012    --        0      4,406.5    release_1_2.rst
    ===  =============================================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
-Run R8 stopped at the global route, which ended with overflow. A global
+Run R13 is release 1.2's metal-only change of run R12's final database,
+with the incremental route of its touched nets alone, so it has no global
+route overflow of its own. Run R8 stopped at the global route, which ended
+with overflow. A global
 route takes about half a minute, the detailed route one to three minutes,
 and a whole sign-off run about 30 minutes with 4 cores.
 
@@ -133,10 +137,12 @@ last global route, the router's violations and the cell area.
    T8   T7 on the views of run R11             sign-off TS9   +0.065    0.000     +0.006    0         0      3,968.6    freeze_1_signoff.rst
    T9   T8, balanced scan chains, bump list    sign-off TS11  +0.105    0.000     +0.008    0         0      4,025.3    release_1.rst
    T10  T9 with spares and revision cells      sign-off TS13  +0.107    0.000     +0.005    4         0      4,037.6    release_1_1.rst
+   T11  T10 changed by metal alone, 1.2        sign-off TS15  +0.107    0.000     +0.004    --        0      4,037.6    release_1_2.rst
    ===  =====================================  =============  ========  ========  ========  ========  =====  =========  =========================
 
-Run T10 adds the spare cells and the revision cells of release 1.1 on
-the views of run R12. Its sign-off run TS12 was made in the working folder,
+Run T11 is release 1.2's metal-only change of run T10's final database,
+on the views of run R13. Run T10 adds the spare cells and the revision
+cells of release 1.1 on the views of run R12. Its sign-off run TS12 was made in the working folder,
 and runs TS13 and TSR2 on the same layout rebuilt from a clean clone. Its
 global route ended with 8 tracks short on 4 gcell edges, as run T9's did,
 which that row gives as 0.
