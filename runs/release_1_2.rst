@@ -247,8 +247,8 @@ top's configuration names them under ``except`` and bounds cells_added at
 8 Own checks
 ============
 
-The own checks ran on the release 1.2 netlists in the copy, beside the
-top runs. Scan shift passes through every chain at both levels (4 chains
+The own checks ran on the release 1.2 netlists in the clone's copy,
+beside the top runs, and the lines below are theirs. Scan shift passes through every chain at both levels (4 chains
 of 1,392 and 1,393 flops in the engine, 35 chains of 147 to 1,465 flops at
 the top, the same as release 1.1), the four-state check finds no unknown
 control output after any reset, and the BIST gate simulation passes with
@@ -261,7 +261,7 @@ each planted macro fault reported. Each check fails on its bad input.
    flat_timing: PASS func SS (setup 96.5 ps, hold 22.1 ps, engines 8, unannotated 0, engine pin skew 15.3 ps, ...)
    flat_timing: PASS func FF (setup 266.4 ps, hold 6.1 ps, engines 8, unannotated 0, engine pin skew 9.0 ps, ...)
    flat_timing: PASS shift FF (setup 5497.2 ps, hold 3.4 ps, engines 8, unannotated 0, engine pin skew 9.0 ps, ...)
-   clean: BENCH PASS, exit 0, 48 s: +test=bist +seed=1
+   clean: BENCH PASS, exit 0, 87 s: +test=bist +seed=1
    PASS  spares_used            8 in use, 8 named by eco/release_1_2/engine.changes
    PASS  spare_kinds_reach      13 kinds left of 13, beyond the reach:
 
