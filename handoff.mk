@@ -93,7 +93,7 @@ handoff-views: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS)
 	    --obstructed M1 M2 M3 M4 M5 --power-layer M6 --report $(HANDOFF_READS)/lef_gds.txt || status=1; \
 	$(PYTHON) scripts/handoff/read_timing_model.py $(HANDOFF_DIR)/lvd_engine/lvd_engine.v \
 	    $(addprefix $(HANDOFF_DIR)/lvd_engine/lvd_engine_,$(addsuffix .lib,$(VIEW_CORNERS))) \
-	    --cell lvd_engine --clock core_clk --case-sdc $(HANDOFF_DIR)/lvd_engine/lvd_engine.func.sdc \
+	    --cell lvd_engine --clock core_clk --case-sdc $(HANDOFF_DIR)/lvd_engine/lvd_engine.func.sdc --slowest-first \
 	    --report $(HANDOFF_READS)/liberty.txt || status=1; \
 	$(PYTHON_EXE) scripts/handoff/read_merged_gds.py $(HANDOFF_DIR)/barisal_lvd/barisal_lvd.gds --top barisal_lvd \
 	    --block-gds $(HANDOFF_DIR)/lvd_engine/lvd_engine.gds --block lvd_engine --count 8 \
@@ -108,7 +108,9 @@ handoff-views: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS)
 # ----------------------------------------------------------------------------
 # Each reading script must fail on a copy known to be wrong: an abstract
 # without the pin bist_abort, one with that pin moved to the north edge, a
-# slow Liberty without the pin ld_data[5], a top GDS with one kit cell
+# slow Liberty without the pin ld_data[5], a fast Liberty that carries the
+# slow corner's delays, as a view written with several corners loaded
+# would, a top GDS with one kit cell
 # emptied, an IR map asked of a run on another layout, and a manifest with a
 # view missing.
 HANDOFF_BAD := build/handoff_bad
@@ -140,6 +142,11 @@ $(HANDOFF_BAD)/passed: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS)
 	! cmp -s $(ENGINE_VIEWS)/lvd_engine_slow.lib $(@D)/missing_pin.lib
 	$(call handoff_expect_fail,liberty,$(PYTHON) scripts/handoff/read_timing_model.py $(ENGINE_VIEWS)/lvd_engine.v \
 	    $(@D)/missing_pin.lib --cell lvd_engine --clock core_clk --case-sdc $(ENGINE_FINAL).sdc,$(@D)/missing_pin_lib.log)
+
+	cp $(ENGINE_VIEWS)/lvd_engine_slow.lib $(@D)/slow_as_fast.lib
+	$(call handoff_expect_fail,liberty,$(PYTHON) scripts/handoff/read_timing_model.py $(ENGINE_VIEWS)/lvd_engine.v \
+	    $(addprefix $(ENGINE_VIEWS)/lvd_engine_,slow.lib typical.lib) $(@D)/slow_as_fast.lib --cell lvd_engine \
+	    --clock core_clk --case-sdc $(ENGINE_FINAL).sdc --slowest-first,$(@D)/slow_as_fast.log)
 
 	$(PYTHON_EXE) scripts/handoff/empty_cell.py $(TOP_FINAL).gds $(@D)/empty_cell.gds AND2x2_ASAP7_75t_R
 	$(call handoff_expect_fail,merged_gds,$(PYTHON_EXE) scripts/handoff/read_merged_gds.py $(@D)/empty_cell.gds \

@@ -62,6 +62,8 @@ def read_liberty(path):
                 stack.append(group)
                 position = close + 2
             else:
+                # A complex attribute, such as a table's values
+                stack[-1].attributes[name] = arguments
                 position = close + 1
         else:
             raise ValueError(f"{path}: cannot read near '{' '.join(tokens[position:position + 6])}'")
@@ -94,6 +96,9 @@ def liberty_ports(library, cell_name):
             "clock": pin.attributes.get("clock") == "true",
             "arcs": [(timing.attributes.get("related_pin"), timing.attributes.get("timing_type", "combinational"))
                      for timing in pin.children("timing")],
+            "delays": {(timing.attributes.get("related_pin"), timing.attributes.get("timing_type", "combinational")):
+                       table_mean(timing, ("cell_rise", "cell_fall"))
+                       for timing in pin.children("timing")},
         }
 
     for pin in cell.children("pin"):
@@ -105,6 +110,20 @@ def liberty_ports(library, cell_name):
         for pin in bus.children("pin"):
             add_pin(pin, bus.attributes.get("direction"))
     return bits, buses
+
+
+def table_mean(timing, kinds):
+    """Mean of every entry of the named delay tables of one arc, or None."""
+    values = []
+    for table in timing.groups:
+        if table.kind not in kinds:
+            continue
+        rows = table.attributes.get("values")
+        if not isinstance(rows, list):
+            raise ValueError(f"a {table.kind} table without values")
+        for row in rows:
+            values.extend(float(value) for value in row.split(",") if value.strip())
+    return sum(values) / len(values) if values else None
 
 
 # ------------------------------------------------------------------------------
@@ -224,6 +243,44 @@ def check_corner(path, cell_name, clock, ports, drivers, constant_inputs):
     return bits, buses, counts, errors
 
 
+def clock_to_output_delays(bits, clock):
+    """Mean clock-to-output delay of each output bit's arc from the clock."""
+    delays = {}
+    for name, pin in bits.items():
+        if pin["direction"] != "output":
+            continue
+        for (related, kind), mean in pin["delays"].items():
+            if related == clock and kind in ("rising_edge", "falling_edge") and mean is not None:
+                delays[(name, kind)] = mean
+    return delays
+
+
+def check_corner_order(paths, corner_delays):
+    """Each clock-to-output arc must be faster at each later corner.
+
+    A view written with several corners loaded can carry the slow corner's
+    delays under the fast corner's name, which hides hold misses at the top.
+    """
+    lines = []
+    errors = []
+    shared = set.intersection(*(set(delays) for delays in corner_delays))
+    if not shared:
+        return lines, ["no clock-to-output arc is present at every corner"]
+    for earlier, later in zip(range(len(paths)), range(1, len(paths))):
+        slower = corner_delays[earlier]
+        faster = corner_delays[later]
+        ratios = sorted(faster[arc] / slower[arc] for arc in shared if slower[arc] > 0)
+        misses = sorted(arc for arc in shared if not faster[arc] < slower[arc])
+        lines.append(f"  corner order   {paths[later]} against {paths[earlier]}: {len(shared)} clock-to-output arcs, "
+                     f"delay ratio {ratios[0]:.3f} to {ratios[-1]:.3f}, {len(misses)} not faster")
+        for name, kind in misses[:5]:
+            errors.append(f"{name} ({kind}) is {faster[(name, kind)]:.2f} at {paths[later]}, "
+                          f"not below {slower[(name, kind)]:.2f} at {paths[earlier]}")
+        if len(misses) > 5:
+            errors.append(f"... {len(misses) - 5} more arcs not faster")
+    return lines, errors
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reads a block's Liberty timing models against its netlist.")
     parser.add_argument("netlist")
@@ -232,6 +289,9 @@ def main():
     parser.add_argument("--clock", required=True)
     parser.add_argument("--case-sdc", help="constraints the models were written with; ports held by case analysis need no arc")
     parser.add_argument("--report", help="file for the excerpt of what was read")
+    parser.add_argument("--slowest-first", action="store_true",
+                        help="the models are given from the slowest corner to the fastest, and every "
+                             "clock-to-output arc must be faster at each later one")
     arguments = parser.parse_args()
 
     lines = [f"liberty: {arguments.cell}: netlist {arguments.netlist}"]
@@ -251,6 +311,7 @@ def main():
     if constant_inputs:
         lines.append(f"  case analysis  {', '.join(sorted(constant_inputs))} (no arcs expected)")
 
+    corner_delays = []
     for path in arguments.liberty:
         try:
             bits, buses, counts, errors = check_corner(path, arguments.cell, arguments.clock, ports, drivers,
@@ -259,6 +320,7 @@ def main():
             lines.append(f"  {path}: cannot read: {error}")
             failed = True
             continue
+        corner_delays.append(clock_to_output_delays(bits, arguments.clock))
         lines.append(f"  {path}: {len(bits)} pins, {len(buses)} buses, {counts['setup']} setup and "
                      f"{counts['hold']} hold arcs, {counts['clock_to_output']} clock-to-output arcs, "
                      f"{counts['tied']} tied outputs, {counts['cased']} cased inputs, {len(errors)} errors")
@@ -267,6 +329,16 @@ def main():
         if len(errors) > 20:
             lines.append(f"    ... {len(errors) - 20} more errors")
         failed |= bool(errors)
+
+    if arguments.slowest_first:
+        if len(arguments.liberty) < 2 or len(corner_delays) != len(arguments.liberty):
+            lines.append("  corner order   cannot be judged: fewer than two models were read")
+            failed = True
+        else:
+            order_lines, order_errors = check_corner_order(arguments.liberty, corner_delays)
+            lines.extend(order_lines)
+            lines.extend(f"    error: {error}" for error in order_errors)
+            failed |= bool(order_errors)
 
     if failed:
         lines.append(f"liberty: FAIL {arguments.cell}")
