@@ -567,9 +567,14 @@ largest spread seen is 240.
 In release 1.2 the model also sets AMBIG (Section 3.2), and its generator
 writes ambiguous candidates (``eng_ambig`` and ``top_ambig``). Each is built
 from two information words a and a + d, where d is a weight-4 word of the
-CRC code, so that both carry the same masked CRC, and the code bits where
-the two encodings differ are erased, so that both paths lie in the list.
-The release 1.2 model, vectors and benches are the patches of
+CRC code, so that both carry the same masked CRC. In most of them the code
+bits where the two encodings differ are erased, so that both paths lie in
+the list with equal metric. The rest give those bits a small lean and the
+other bits some noise, so that paths that fail the CRC can rank above the
+pair, and the generator keeps only candidates that the model releases at
+rank 2 with AMBIG set, at rank 1 with DIST above 0, or with a single match
+at rank 2 or 3. AMBIG cannot be set at rank 3, because that rank is
+released only when ranks 0 to 2 fail. The release 1.2 model, vectors and benches are the patches of
 ``eco/release_1_2``. The release 1.1 model leaves bit 95 at 0.
 
 Clean candidates at aggregation level 1 with K = 70 and 71 (code rates of
