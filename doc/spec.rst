@@ -464,7 +464,8 @@ assertion checks that no two compared valid metrics differ by more than 405.
 
 Each engine holds up to two candidates, so the top sees sixteen slots. The
 top counts the candidates that each engine holds, from the first load word
-to the acceptance of its result. A complete candidate goes to the engine
+until the result merge takes the engine's result, which is earlier than the
+result's transfer at the top's output. A complete candidate goes to the engine
 that holds the fewest, the lowest-numbered among equals, among the engines
 that ENGINE_MASK enables and that have no BIST requested or running. Idle
 engines are therefore loaded first, at one word a cycle. A load into an
