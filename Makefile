@@ -332,14 +332,19 @@ ci:
 # ----------------------------------------------------------------------------
 # Release 1.1 and release 1.2 are signed off side by side, the engines
 # first, since each top's run reads its engine's. The own checks of both
-# follow each other beside the two top runs, so that no more than three
-# runs share the machine, and the IR maps come last.
+# releases run beside the two engine runs, and the two top runs have the
+# machine to themselves. A top run's main process holds up to 13.7 GB, its
+# proof steps several more, and a third run beside two of them was stopped
+# out of memory on a machine of 47 GB. The IR maps come last.
 signoff: all
 	status=0; \
-	$(MAKE) -j 2 signoff-engine r12-signoff-engine || status=1; \
-	$(MAKE) -j 3 signoff-top r12-signoff-top signoff-own-both || status=1; \
+	$(MAKE) -j 3 signoff-engines signoff-own-both || status=1; \
+	$(MAKE) -j 2 signoff-top r12-signoff-top || status=1; \
 	$(MAKE) -k handoff-bad ir-maps r12-ir-maps || status=1; \
 	exit $$status
+
+signoff-engines:
+	$(MAKE) -j 2 signoff-engine r12-signoff-engine
 
 signoff-own-both:
 	status=0; \
@@ -387,7 +392,7 @@ bump-sources: $(TOP_DIR)/2_grid.odb
 bump-sources-check: $(TOP_DIR)/2_grid.odb
 	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/bump_sources.toml $(BUMP_SOURCES)
 
-.PHONY: bump-sources bump-sources-check signoff-own signoff-own-both release-runs release-engine release-top
+.PHONY: bump-sources bump-sources-check signoff-engines signoff-own signoff-own-both release-runs release-engine release-top
 
 # Each run keeps its own folder. The release 1.2 copy signs off with its own
 # configurations.
