@@ -386,7 +386,8 @@ compare only roughly.
   run from this clone, its IR maps were not drawn again and the bad-input
   reads did not run. Its layout is the same file as in run TS13. ``make
   handoff`` of release 1.2 ran after ``make signoff`` and passed every
-  read.
+  read. Run TS16 of ``release_1_2_tests.rst`` later gave release 1.1's top
+  a whole run in the same clone, and the bad-input reads passed.
 - ``make signoff`` ends with an error, from proof step 00, run TS14 and
   the steps that read its report.
 - The drc check reads 40 of the engine's 196 windows and 404 of the top's
