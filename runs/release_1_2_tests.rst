@@ -99,7 +99,11 @@ out-of-memory killer (its main process at 12.4 GB) 18 minutes in, beside
 TS16 in its drc check and TSR4, so that three top runs shared the 47 GB.
 It was started again once TS16 had ended. ``make signoff`` now runs the
 own checks beside the two engine runs and gives the two top runs the
-machine alone.
+machine alone. That first step (``make -j 3 signoff-engines
+signoff-own-both``) ran in the clone at commit ``b646e66`` in 1,623 s. Both
+engine runs ended with SIGNOFF PASS, and the own checks of both releases
+passed but proof step 00, as before. The used memory, sampled every 5 s
+over its last 15 minutes only, stayed under 10.1 GB.
 
 3 Mutants
 =========
