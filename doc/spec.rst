@@ -575,7 +575,12 @@ other bits some noise, so that paths that fail the CRC can rank above the
 pair, and the generator keeps only candidates that the model releases at
 rank 2 with AMBIG set, at rank 1 with DIST above 0, or with a single match
 at rank 2 or 3. AMBIG cannot be set at rank 3, because that rank is
-released only when ranks 0 to 2 fail. The release 1.2 model, vectors and benches are the patches of
+released only when ranks 0 to 2 fail. The weight-4 words are two error
+events of the code, so the pair of an erased candidate lies at ranks 0 and
+3 or 1 and 2. Each file therefore ends with candidates whose matching pair
+lies at each of the six pairs of ranks; for four of them d is the sum of
+two weight-4 words one step apart, a single error event, with a second
+erased event beside it. The release 1.2 model, vectors and benches are the patches of
 ``eco/release_1_2``. The release 1.1 model leaves bit 95 at 0.
 
 Clean candidates at aggregation level 1 with K = 70 and 71 (code rates of
