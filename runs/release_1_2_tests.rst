@@ -165,7 +165,59 @@ every bad input failing as expected, the new fast view that is the slow
 one among them, and the IR maps of release 1.1 came out the same as the
 committed ones.
 
-5 Not checked or open
+5 Pairs of matching ranks and DIST
+==================================
+
+The CRC checker sets AMBIG from six terms, one for each pair of list paths
+that match the mask. Copies of the patched RTL with one term dropped, or
+with one DIST bit held at 0, were run on both benches, first with the
+vectors above and then with those of commit ``d715a20``. Each copy changes
+one line of ``rtl/engine/eng_crc.sv``; every run of the bench was made, and
+the table gives the runs that failed.
+
+.. table:: Copies of the CRC checker, failing runs
+
+   ==========================  ====================  =======  ====================  =======
+   Change                      Engine, old vectors   Top,     Engine, ``d715a20``   Top,
+                                                     old                            ``d715a20``
+   ==========================  ====================  =======  ====================  =======
+   AMBIG without ranks 0, 1    none                  none     ambig                 ambig
+   AMBIG without ranks 0, 2    none                  none     ambig                 ambig
+   AMBIG without ranks 0, 3    ambig                 ambig    ambig                 ambig
+   AMBIG without ranks 1, 2    ambig                 ambig    ambig                 ambig
+   AMBIG without ranks 1, 3    ambig                 ambig    ambig                 ambig
+   AMBIG without ranks 2, 3    ambig                 ambig    ambig                 ambig
+   DIST bit 0 held at 0        five runs             --       --                    --
+   DIST bit 3 held at 0        four runs             --       --                    --
+   DIST bit 8 held at 0        none                  --       --                    --
+   DIST bit 9 held at 0        none                  --       none                  --
+   ==========================  ====================  =======  ====================  =======
+
+The old files put the matching pair only at ranks 0 and 3 or at ranks 1
+and 2. Their d, a weight-4 word of the CRC code, is two error events of the
+convolutional code, since two of its ones lie seven steps apart, so a and
+a + d tie with the two paths that take one event each and the pair takes
+the outer or the inner two ranks. Commit ``d715a20`` ends both files with
+candidates for each of the six pairs: for the four new ones d is the sum of
+two weight-4 words one step apart (one error event) and a second erased
+event, a single information bit, orders the four paths. ``eng_ambig`` grew
+from 56 to 68 items and ``top_ambig`` from 66 to 74; every run of both
+benches passes on the patched copy, and the vector check passes.
+
+.. code-block:: text
+
+   FAIL cycle 77549 candidate 56: result 370000780000001baa1f33c5, expected b70000780000001baa1f33c5, differs in AMBIG
+   [15387.723 ns] ERROR record 66 tag 2: result 29180042000000000015eec7, expected a9000042000000000015eec7: AMBIG 0/1
+
+DIST bits 8 and 9 are never 1. A soft value is at most 15 in magnitude
+(specification, Section 5.1), and the single-bit error event of the code
+changes 15 code bits, so each of the at least 17 such events that stay
+clear of the start step costs the best path at most 225. Ranks 1 to 3 are
+therefore within 225 of rank 0, and the largest DIST in the committed
+vectors is 225 (``eng_rows``). A copy with either bit held at 0 gives the
+same results for every input, and no test can tell it apart.
+
+6 Not checked or open
 =====================
 
 - The top's mutant score stays open with its 'tool:' row, and survivor 0
@@ -176,4 +228,7 @@ committed ones.
   ``top_lists`` changes its result under survivor 92.
 - Every engine takes a copy of the wrapped records, but the top's
   ``ambig`` run does not show that every engine gets a rank-2 AMBIG item.
-  No mutation of DIST was tried.
+  The eight engines are instances of one netlist, so a change to the
+  engine's RTL reaches all eight, and the run shows each engine's AMBIG
+  through the result merge.
+- No candidate has three or four matching paths.
