@@ -66,6 +66,18 @@ R12_MAKE     = $(MAKE) -C $(R12_DIR) $(addprefix -o ,$(R12_FINALS))
 # Make passes no -o to a make that it calls, so the copy repeats them
 R12_KEEP    := $(if $(R12_COPY),$(addprefix -o ,$(R12_FINALS)))
 
+# Release 1.3, described with its targets below
+R13         := eco/release_1_3
+R13_DIR     := build/release_1_3
+R13_BUILD   := $(R13_DIR)/build
+R13_COPY    := $(wildcard .release_1_3)
+R13_PATCHES := $(R12_PATCHES) $(sort $(wildcard $(R13)/*.patch))
+R13_ENGINE  := $(addprefix build/lvd_engine/,synth/lvd_engine.v views/lvd_engine.lef) \
+               $(addprefix build/lvd_engine/final/lvd_engine,.odb .def .v .sdc .spef .gds)
+R13_MAKE     = $(MAKE) -C $(R13_DIR) $(addprefix -o ,$(R13_ENGINE))
+R13_KEEP    := $(if $(R13_COPY),$(addprefix -o ,$(R13_ENGINE)))
+COPY_KEEP   := $(R12_KEEP) $(R13_KEEP)
+
 
 # LIST_ACS is left at the RTL's value in the flow
 ENGINE_PARAMS :=
@@ -279,7 +291,8 @@ TOP_BENCH := $(wildcard tb/barisal_lvd_tb.sv)
 # it starts, so the top is built by a second make once the engine is done.
 all: model cases-check lint sim-engine $(if $(TOP_BENCH),sim-top) engine
 	$(MAKE) top
-	$(if $(R12_COPY),,$(MAKE) release-1-2)
+	$(if $(R12_COPY)$(R13_COPY),,$(MAKE) release-1-2)
+	$(if $(R12_COPY)$(R13_COPY),,$(MAKE) release-1-3)
 
 engine: synth-engine outline-engine floorplan-engine place-engine report-engine check-placed-engine \
         check-floorplan equivalence-engine gds-engine views-engine $(FLOW_DIR)/early/lvd_engine.passed
@@ -330,26 +343,22 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.1 and release 1.2 are signed off side by side, the engines
-# first, since each top's run reads its engine's. The own checks of both
-# releases run beside the two engine runs, and the two top runs have the
-# machine to themselves. A top run's main process holds up to 13.7 GB, its
-# proof steps several more, and a third run beside two of them was stopped
-# out of memory on a machine of 47 GB. The IR maps come last.
+# Release 1.3 is signed off in its copy, the engine first, since the top's
+# run reads the engine's. The own checks of the release 1.1 tree and of the
+# copy run beside the engine's run, and the top's run has the machine to
+# itself. A top run's main process holds up to 13.7 GB, its proof steps
+# several more. The hand-off's bad inputs and the IR maps come last.
 signoff: all
 	status=0; \
-	$(MAKE) -j 3 signoff-engines signoff-own-both || status=1; \
-	$(MAKE) -j 2 signoff-top r12-signoff-top || status=1; \
-	$(MAKE) -k handoff-bad ir-maps r12-ir-maps || status=1; \
+	$(MAKE) -j 2 r13-signoff-engine signoff-own-both || status=1; \
+	$(MAKE) r13-signoff-top || status=1; \
+	$(MAKE) -k r13-handoff-bad r13-ir-maps || status=1; \
 	exit $$status
-
-signoff-engines:
-	$(MAKE) -j 2 signoff-engine r12-signoff-engine
 
 signoff-own-both:
 	status=0; \
 	$(MAKE) signoff-own || status=1; \
-	$(MAKE) r12-signoff-own || status=1; \
+	$(MAKE) r13-signoff-own || status=1; \
 	exit $$status
 
 signoff-own:
@@ -366,13 +375,13 @@ signoff-own:
 # engine's whole run of the same layouts.
 release-runs:
 	status=0; \
-	$(MAKE) $(R12_KEEP) release-engine || status=1; \
-	$(MAKE) $(R12_KEEP) release-top || status=1; \
+	$(MAKE) $(COPY_KEEP) release-engine || status=1; \
+	$(MAKE) $(COPY_KEEP) release-top || status=1; \
 	exit $$status
 
 release-engine:
 	@mkdir -p $(ENGINE_DIR)/logs
-	signoff run $(SIGNOFF_CONFIG)/lvd_engine.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/lvd_engine \
+	signoff run $(ENGINE_SIGNOFF_CONFIG)/lvd_engine.toml --release -j $(THREADS) --out $(SIGNOFF_OUT)/release/lvd_engine \
 	    > $(ENGINE_DIR)/logs/release.log 2>&1 || { tail -1 $(ENGINE_DIR)/logs/release.log; false; }
 	tail -1 $(ENGINE_DIR)/logs/release.log
 
@@ -395,14 +404,16 @@ bump-sources-check: $(TOP_DIR)/2_grid.odb
 .PHONY: bump-sources bump-sources-check signoff-engines signoff-own signoff-own-both release-runs release-engine release-top
 
 # Each run keeps its own folder. The release 1.2 copy signs off with its own
-# configurations.
-SIGNOFF_OUT    ?= build/signoff
-SIGNOFF_CONFIG := $(if $(R12_COPY),signoff/release_1_2,signoff)
-SIGNOFF_FLAGS  ?=
+# configurations, and the release 1.3 copy its top with its own and its
+# engine, which is release 1.2's, with release 1.2's.
+SIGNOFF_OUT           ?= build/signoff
+SIGNOFF_CONFIG        := $(if $(R13_COPY),signoff/release_1_3,$(if $(R12_COPY),signoff/release_1_2,signoff))
+ENGINE_SIGNOFF_CONFIG := $(if $(R13_COPY),signoff/release_1_2,$(SIGNOFF_CONFIG))
+SIGNOFF_FLAGS         ?=
 
 signoff-engine: $(ENGINE_NETLIST) $(ENGINE_FINAL).gds $(ENGINE_VIEWS)/lvd_engine.lef
 	@mkdir -p $(ENGINE_DIR)/logs
-	signoff run $(SIGNOFF_CONFIG)/lvd_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lvd_engine > $(ENGINE_DIR)/logs/signoff.log 2>&1 \
+	signoff run $(ENGINE_SIGNOFF_CONFIG)/lvd_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lvd_engine > $(ENGINE_DIR)/logs/signoff.log 2>&1 \
 	    || { tail -5 $(ENGINE_DIR)/logs/signoff.log; false; }
 
 # The copy's top is release 1.1's with its metal changed, so its bumps are
@@ -511,14 +522,13 @@ r12-tree:
 	rm -rf $(R12_DIR).stage
 	mkdir -p $(R12_BUILD)/lvd_engine/logs $(R12_BUILD)/barisal_lvd/logs
 
-# The patched copy's checks, then each level's change and views in turn
+# The patched copy's checks, then the engine's change and views. Release
+# 1.3 lays the top out again, so the top's change of release 1.2
+# (r12-layout-top) and the targets that read it are no longer built.
 release-1-2: r12-tree
 	$(R12_MAKE) model cases-check lint sim-engine synth-engine
 	$(MAKE) r12-layout-engine
-	$(R12_MAKE) gds-engine views-engine engine-views-top
-	$(R12_MAKE) synth-top sim-top
-	$(MAKE) r12-layout-top
-	$(R12_MAKE) gds-top
+	$(R12_MAKE) gds-engine views-engine
 
 # Sign-off runs of release 1.2 start from the copy's root, the engine's
 # first, since the top's run reads it.
@@ -605,3 +615,96 @@ r12-ir-maps:
         r12-release-engine r12-release-top \
         r12-signoff-own r12-check-floorplan r12-check-floorplan-bad r12-ir-maps r12-eco-pins r12-pictures
 
+
+# ----------------------------------------------------------------------------
+# Release 1.3: release 1.2 with the top laid out again
+# ----------------------------------------------------------------------------
+# The patched copy is the whole project in build/release_1_3, its build
+# folder aside, with the patches of release 1.2 and then those of release
+# 1.3 applied. Its engine is release 1.2's, copied from that copy's build
+# folder and taken as it is. Its own make builds the top from synthesis to
+# GDS with the flow of release 1.1.
+r13-tree:
+	@rm -rf $(R13_DIR).stage && mkdir -p $(R13_DIR).stage $(R13_BUILD)
+	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(R13_DIR).stage
+	for patch in $(R13_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(R13_DIR).stage < $$patch; done
+	touch $(R13_DIR).stage/.release_1_3
+	rsync -a --checksum --delete --exclude /build $(R13_DIR).stage/ $(R13_DIR)/
+	rm -rf $(R13_DIR).stage
+	mkdir -p $(R13_BUILD)/lvd_engine/logs $(R13_BUILD)/barisal_lvd/logs
+
+r13-engine: $(R12_BUILD)/lvd_engine/final/lvd_engine.def
+	rsync -a --checksum $(R12_BUILD)/lvd_engine/ $(R13_BUILD)/lvd_engine/
+
+release-1-3: r13-tree r13-engine
+	$(R13_MAKE) model cases-check lint sim-top top
+
+# Sign-off runs of release 1.3 start from the copy's root, the engine's
+# first, since the top's run reads it.
+r13-signoff-engine:
+	$(R13_MAKE) signoff-engine
+	tail -1 $(R13_BUILD)/lvd_engine/logs/signoff.log
+
+r13-signoff-top:
+	$(R13_MAKE) signoff-top
+	tail -1 $(R13_BUILD)/barisal_lvd/logs/signoff.log
+
+# Design and bench checks of the copy alone, for CI
+r13-bench-lvd_engine:
+	cd $(R13_DIR) && signoff run signoff/release_1_2/lvd_engine.toml --only design,bench -j 4 --out build/signoff/bench_lvd_engine
+
+r13-bench-barisal_lvd:
+	cd $(R13_DIR) && signoff run signoff/release_1_3/barisal_lvd.toml --only design,bench -j 4 --out build/signoff/bench_barisal_lvd
+
+# Release runs of release 1.3, in folders of their own
+r13-release-engine:
+	$(R13_MAKE) release-engine
+
+r13-release-top:
+	$(R13_MAKE) release-top
+
+# The own checks of the copy's netlists, the engine's spares and the top's
+# floorplan, spares and revision bits
+r13-signoff-own:
+	status=0; \
+	$(R13_MAKE) -k own-checks own-checks-bad flat-timing-bad || status=1; \
+	$(R13_MAKE) -k bist-gatesim bist-gatesim-bad || status=1; \
+	$(MAKE) -k r13-check-floorplan r13-check-floorplan-bad || status=1; \
+	exit $$status
+
+R13_CHECK_TOP = CHECK_LEVEL=top CHECK_TOP_DEF=$(R13_BUILD)/barisal_lvd/final/barisal_lvd.def
+
+r13-check-floorplan:
+	@mkdir -p $(R13_BUILD)/checks
+	CHECK_LEVEL=engine_spares CHECK_PLACED_DEF=$(R13_BUILD)/lvd_engine/final/lvd_engine.def \
+	    CHECK_CHANGES=$(R12)/engine.changes openroad -exit scripts/check_floorplan.tcl \
+	    | tee $(R13_BUILD)/checks/floorplan_engine.txt
+	$(R13_CHECK_TOP) CHECK_REVISION="id=0x13 idcode=4" openroad -exit scripts/check_floorplan.tcl \
+	    | tee $(R13_BUILD)/checks/floorplan_top.txt
+
+# The release 1.2 version must fail on the release 1.3 layout
+r13-check-floorplan-bad:
+	@mkdir -p $(R13_BUILD)/checks/bad
+	! $(R13_CHECK_TOP) CHECK_REVISION="id=0x12 idcode=3" openroad -exit scripts/check_floorplan.tcl \
+	    > $(R13_BUILD)/checks/bad/version.txt 2>&1
+	grep '^FAIL  revision_ties .* id 0x13, idcode 0x4' $(R13_BUILD)/checks/bad/version.txt
+
+# Pictures of the top, drawn in the copy
+r13-pictures:
+	$(R13_MAKE) pictures-top
+	@mkdir -p doc/images/release_1_3
+	cp $(R13_DIR)/doc/images/barisal_lvd.png $(R13_DIR)/doc/images/barisal_lvd_floorplan.png doc/images/release_1_3/
+
+# The copy draws its maps over its own copies of the release 1.1 maps, and
+# those of release 1.3 are kept beside them.
+r13-ir-maps:
+	$(R13_MAKE) ir-maps
+	@mkdir -p doc/images/release_1_3
+	cp $(addprefix $(R13_DIR)/,$(IR_MAPS)) doc/images/release_1_3/
+
+r13-handoff-bad:
+	$(R13_MAKE) handoff-bad
+
+.PHONY: r13-tree r13-engine release-1-3 r13-signoff-engine r13-signoff-top r13-bench-lvd_engine r13-bench-barisal_lvd \
+        r13-release-engine r13-release-top r13-signoff-own r13-check-floorplan r13-check-floorplan-bad r13-pictures \
+        r13-ir-maps r13-handoff-bad

@@ -31,10 +31,10 @@ $(TOP_FINAL).spef $(TOP_FINAL).sdc: $(TOP_FINAL).def
 # so a report that exists is taken. ir_sheet.py refuses a report whose run
 # read another GDS.
 $(SIGNOFF_OUT)/lvd_engine/report.json:
-	$(MAKE) $(R12_KEEP) signoff-engine || test -f $@
+	$(MAKE) $(COPY_KEEP) signoff-engine || test -f $@
 
 $(SIGNOFF_OUT)/barisal_lvd/report.json:
-	$(MAKE) $(R12_KEEP) signoff-top || test -f $@
+	$(MAKE) $(COPY_KEEP) signoff-top || test -f $@
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -44,12 +44,12 @@ $(SIGNOFF_OUT)/barisal_lvd/report.json:
 # the manifest records the failures before the target fails.
 MODE_SDC = openroad -python -exit scripts/handoff/mode_sdc.py
 
-# The hand-off is release 1.2's, made in its copy. handoff-views makes that
+# The hand-off is release 1.3's, made in its copy. handoff-views makes that
 # of the layouts in the folder where it runs, release 1.1's here.
-ifeq ($(R12_COPY),)
+ifeq ($(R12_COPY)$(R13_COPY),)
 handoff:
-	$(R12_MAKE) handoff-views
-	rm -rf $(HANDOFF_DIR) && cp -a $(R12_BUILD)/handoff $(HANDOFF_DIR)
+	$(R13_MAKE) handoff-views
+	rm -rf $(HANDOFF_DIR) && cp -a $(R13_BUILD)/handoff $(HANDOFF_DIR)
 else
 handoff: handoff-views
 endif
