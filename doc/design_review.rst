@@ -99,7 +99,7 @@ its coverage.
    * - R14
      - minor
      - ``k80_cycles`` over a short run counts fill and drain.
-     - Steady-state interval of one engine, largest over engines; sustained workload run.
+     - Steady interval between results of one engine in a sustained stream, largest over engines, and where the top limits the rate the block's interval per candidate times eight; sustained workload run.
      - ``top:workload``, ``engine:workload``
    * - R15
      - minor

@@ -151,18 +151,24 @@ the sequence of each reset alone.
    ===========  ===============================  ===============================  =================================
    ``rst_n``    low for at least four            from the third ``core_clk``      ``llr_ready`` stays low for at
                 ``core_clk`` cycles, clock       edge after the fall, every       least two cycles after the
-                running                          candidate is dropped, results    synchronized reset ends, and
-                                                 not yet taken are lost,          until the core holds its copy of
-                                                 ``llr_ready`` and ``res_valid``  CTRL, within four ``pclk`` and
-                                                 are low, the counters clear and  four ``core_clk`` cycles. A
-                                                 a running BIST ends with its     running ``pclk`` and a released
-                                                 abort flag set                   ``presetn`` are needed for that
+                running                          candidate is dropped, results    synchronized reset ends, so at
+                                                 not yet taken are lost,          least at the first five
+                                                 ``llr_ready`` and ``res_valid``  ``core_clk`` edges after
+                                                 are low, the counters clear and  ``rst_n`` rises, and until the
+                                                 a running BIST ends with its     core holds its copy of CTRL,
+                                                 abort flag set                   within four ``pclk`` and four
+                                                                                  ``core_clk`` cycles. A running
+                                                                                  ``pclk`` and a released
+                                                                                  ``presetn`` are needed for that
                                                                                   copy.
-   ``presetn``  low for at least four ``pclk``   from the third ``pclk`` edge     ``pready`` rises two cycles
+   ``presetn``  low for at least four ``pclk``   from the third ``pclk`` edge     ``pready`` rises five cycles
                 cycles, clock running            after the fall, ``pready`` is    after the synchronized reset
-                                                 low and CTRL returns to its      ends. The core takes up the new
-                                                 default. Candidates in flight    CTRL within four ``pclk`` and
-                                                 complete.                        four ``core_clk`` cycles.
+                                                 low and CTRL returns to its      ends and is first high at the
+                                                 default. Candidates in flight    ninth ``pclk`` edge after
+                                                 complete.                        ``presetn`` rises. The core
+                                                                                  takes up the new CTRL within
+                                                                                  four ``pclk`` and four
+                                                                                  ``core_clk`` cycles.
    ``trst_n``   low, with or without ``tck``     the TAP goes to                  the first three ``tck`` cycles
                                                  Test-Logic-Reset with IDCODE     only take up the BIST status
                                                  selected, the BIST status copy   handshake. Decoding goes on
@@ -197,7 +203,7 @@ gives the sequence from power-up.
    1     Hold ``rst_n``, ``presetn`` and ``trst_n`` low for  every domain in reset, CTRL = 0x0000_FF00
          four cycles of ``core_clk`` and ``pclk``
    2     Release the three resets                            ``pready`` rises, ``llr_ready`` stays low
-   3     Read the ID register                                0x4C56_0128 in release 1.2
+   3     Read the ID register                                0x4C56_0138 in release 1.3
    4     Write CTRL = 0x0000_FF01 (ENGINE_MASK and ENABLE)   ``llr_ready`` rises within four ``pclk``
                                                              and four ``core_clk`` cycles
    5     Send candidates                                     results on the east edge
@@ -470,7 +476,7 @@ responses are given in the table below.
    ====  =========================================  =======================================
    1     ``trst_n`` low, or five ``tck`` cycles     --
          with ``tms`` high
-   2     Shift-DR, 32 bits (IDCODE is selected)     0x1B1D_0001
+   2     Shift-DR, 32 bits (IDCODE is selected)     the IDCODE of the release
    3     Shift-IR 0100 (BIST_CTRL)                  0001, the captured instruction register
    4     Shift-DR, 9 bits: engine mask in bits 7:0  the last value written, 0 after
          and data background in bit 8 (0 solid,     ``trst_n``
@@ -482,8 +488,9 @@ responses are given in the table below.
                                                     bits 97:2 all 0 for a pass
    ====  =========================================  =======================================
 
-Update-DR of BIST_CTRL starts a run only with a nonzero mask and while no
-run is pending. It clears the status copy. Every other instruction code
+The IDCODE of each release is given in *barisal-lvd interface
+specification*, Section 6.1. Update-DR of BIST_CTRL starts a run only with
+a nonzero mask and while no run is pending. It clears the status copy. Every other instruction code
 selects the one-bit bypass register. A selected engine takes no new
 candidate, finishes the candidates that it holds and then runs, and APB
 register STATUS shows it in bits 15:8 until it ends. In the top bench each
@@ -625,6 +632,35 @@ The engine's Liberty views differ from release 1.1's in the minimum period
 of ``core_clk`` (1,014.5 ps at SS, against 973.4 ps), which the gates of
 AMBIG set, and in the arcs of ``res_data`` by less than a picosecond. The
 start-up sequence of Section 3.3 serves both releases.
+
+7.4 Release 1.3
+---------------
+
+Release 1.3 lays the top out again from its patched RTL, as *barisal-lvd
+design specification*, Section 14.6, gives, on release 1.2's engine. The
+outline, the pins, the engines' positions, the grid and the bumps are those
+of release 1.1, and the engine's views and abstract are release 1.2's. For
+the chip it changes the items in the table below.
+
+.. table:: Changes of release 1.3
+
+   ==============================  ===================  ===================
+   Item                            Release 1.2          Release 1.3
+   ==============================  ===================  ===================
+   ``pready`` after ``presetn``    first high at the    first high at the
+   rises                           sixth ``pclk`` edge  ninth ``pclk`` edge
+   First read after an APB reset   0 from STATUS and    current values
+                                   the counters
+   STATUS bit 16                   could miss a core    1 from a core reset
+                                   reset of four        until 32 ``core_clk``
+                                   ``core_clk`` cycles  cycles after it
+   CANDIDATES bits 15:0            first beat counted   first beat counted
+                                   at the framer        at its transfer
+   VERSION, ID register            0x12                 0x13
+   IDCODE version                  3                    4
+   Top views                       release 1.1's        GDS, netlist, SPEF
+                                   cells and wires      and constraints anew
+   ==============================  ===================  ===================
 
 8 Estimates
 ===========

@@ -14,13 +14,18 @@ each.
 
 .. table:: Clocks and resets
 
-   ============  ========  ===========  =============================================
-   Clock         Period    Reset        Reset acts
-   ============  ========  ===========  =============================================
-   ``core_clk``  1.111 ns  ``rst_n``    synchronously, through a two-flop synchronizer
-   ``pclk``      5.0 ns    ``presetn``  synchronously, through a two-flop synchronizer
-   ``tck``       40 ns     ``trst_n``   asynchronously on the TAP's flops
-   ============  ========  ===========  =============================================
+   ============  ==========================  ===========  =============================================
+   Clock         Period                      Reset        Reset acts
+   ============  ==========================  ===========  =============================================
+   ``core_clk``  1.111 ns                    ``rst_n``    synchronously, through a two-flop synchronizer
+   ``pclk``      5.0 ns, at most 5.9 ns      ``presetn``  synchronously, through a two-flop synchronizer
+   ``tck``       40 ns, at most 47 ns while  ``trst_n``   asynchronously on the TAP's flops
+                 it runs
+   ============  ==========================  ===========  =============================================
+
+The longest periods follow from the crossings' settle counts. The status
+copy on ``pclk`` needs six ``pclk`` cycles within 32 ``core_clk`` cycles, and
+the BIST status on ``tck`` six ``tck`` cycles within 256 ``core_clk`` cycles.
 
 ``rst_n`` and ``presetn`` must be held low for at least four cycles of their
 clock, with the clock running. ``trst_n`` acts with ``tck`` stopped.
@@ -42,7 +47,8 @@ accepts no candidate before that. The counters of Section 5 are core
 registers and clear. The reset acts through a two-flop synchronizer, so it
 takes effect at the third rising edge after ``rst_n`` falls. From then on
 ``llr_ready`` and ``res_valid`` are low, and ``llr_ready`` stays low for at
-least two cycles after the synchronized reset ends.
+least two cycles after the synchronized reset ends, that is at least at the
+first five rising edges of ``core_clk`` after ``rst_n`` rises.
 
 A candidate cut by a core reset gives no result. The first beat accepted
 after the reset is always taken as a first beat, with its descriptor. The
@@ -56,9 +62,11 @@ An APB reset returns CTRL to its default, which the core takes up within
 four ``pclk`` and four ``core_clk`` cycles after release. Candidates in
 flight complete. From release 1.2 the default has ENABLE = 0, so the block
 takes no new candidate after an APB reset until software writes ENABLE
-again. ``pready`` is low from the third rising edge of ``pclk``
-after ``presetn`` falls until two cycles after the synchronized reset
-ends.
+again. ``pready`` is low from the third rising edge of ``pclk`` after
+``presetn`` falls until five cycles after the synchronized reset ends, and
+is first high at the ninth rising edge of ``pclk`` after ``presetn`` rises.
+By then the status copy taken after the reset has arrived, so the first
+read returns current values.
 
 1.3 TAP reset alone
 -------------------
@@ -109,8 +117,9 @@ status copy and aborts a running BIST. Decoding goes on.
 
 Both streams follow the usual valid/ready rule: a transfer takes place at a
 rising edge where valid and ready are both high, and a source holds valid and
-its data until then. ``llr_ready`` may fall and rise at any time. Results
-leave in completion order, not arrival order, and the tag identifies them.
+its data until then. ``llr_ready`` may fall and rise at any time. Results of
+one engine leave in the order in which it was loaded. Across engines the
+order is free, and the tag identifies each result.
 
 2.1 Requests that meet
 ----------------------
@@ -120,11 +129,11 @@ leave in completion order, not arrival order, and the tag identifies them.
    ============================================  ===================================================
    Case                                          Outcome
    ============================================  ===================================================
-   Two engines finish in the same cycle          both results leave, in an order that is free
+   Results of several engines waiting at once    all leave, in an order that is free
    An error result beside engine results         the error result takes a turn of the round-robin
                                                  output stage, in an order that is free
-   APB write of CTRL while a candidate arrives   ENABLE and ENGINE_MASK are read at each first beat
-                                                 and dispatch; a candidate already accepted or
+   APB write of CTRL while a candidate arrives   ENABLE is read at each first beat and ENGINE_MASK
+                                                 at each dispatch; a candidate already accepted or
                                                  dispatched completes
    BIST start while an engine decodes            the engine takes no new candidate, finishes the
                                                  candidates it holds, then runs BIST
@@ -156,22 +165,26 @@ the engine.
    ``res_data``       out   96     result, ENGINE field 0
    ``bist_start``     in    1      one-cycle request to run BIST
    ``bist_mode``      in    1      data background: 0 solid, 1 checkerboard
-   ``bist_abort``     in    1      ends a pending or running BIST while high
+   ``bist_abort``     in    1      ends a pending or running BIST while high; a
+                                   ``bist_start`` while it is high is taken and
+                                   ended at once with a ``bist_done`` pulse
    ``bist_busy``      out   1      a BIST request is pending or running
    ``bist_done``      out   1      one cycle when a pending or running BIST ends,
                                    aborted or not
-   ``bist_fail``      out   12     sticky fail flag of each macro, held to next start
+   ``bist_fail``      out   12     sticky fail flag of each macro, held to next
+                                   start, 0 after reset
    ``res_list_acs``   out   4      LIST_ACS, the number of list ACS units (constant)
    ``scan_en``        in    1      scan shift enable
    ``scan_in``        in    4      scan chain inputs
    ``scan_out``       out   4      scan chain outputs
    =================  ====  =====  =================================================
 
-Loads follow the valid/ready rule. ``ld_ready`` is low during reset, and
-ahead of a descriptor while no soft-buffer half is free or a BIST is pending
-or running. A BIST request therefore blocks new descriptors only, and a load
-in progress completes. ``ld_ready`` may also fall for single cycles while the
-decoder's reads take the soft buffer's single port. The
+Loads follow the valid/ready rule. ``ld_ready`` and ``res_valid`` are low
+during reset. ``ld_ready`` is also low ahead of a descriptor while no
+soft-buffer half is free or a BIST is pending or running. A BIST request
+therefore blocks new descriptors only, and a load in progress completes.
+``ld_ready`` may also fall for up to three adjacent cycles in each trellis
+step, while the decoder's reads take the soft buffer's single port. The
 first word after reset or after a word with ``ld_last`` is a descriptor. A
 load of K soft words must end with ``ld_last`` on word K; the top never
 sends another length.
@@ -214,9 +227,14 @@ nothing. ``pstrb`` selects the bytes written. ``pprot`` is ignored.
                                            31:16 decoded results with PASS = 0
    ======  ==========  ====  ============  =========================================
 
-The counters wrap at 65,536 and clear on a core reset. STATUS bit 16 reads 1
-while the core is in reset, and STATUS, CANDIDATES and OUTCOMES read their
-reset values then.
+A counter takes its event within two ``core_clk`` cycles: a first beat at its
+transfer on the LLR stream, an error result when the framer issues it, which
+can be before its transfer on ``res``, and a decoded result at its transfer
+on ``res``. The counters wrap at 65,536 and clear on a core reset. STATUS
+bit 16 reads 1 while the core is in reset and until 32 ``core_clk`` cycles
+after the synchronized reset ends, each change seen up to three ``pclk``
+cycles late, and STATUS, CANDIDATES and OUTCOMES read their reset values
+while it reads 1.
 
 ENABLE = 0 holds ``llr_ready`` low at the next first beat. A candidate whose
 first beat has been accepted completes. ENGINE_MASK = 0 with ENABLE = 1
@@ -241,16 +259,17 @@ gives.
 .. table:: Version fields
 
    ========  ============  =====  ======================================  ===========
-   Field     Register      Width  Encoding                                Release 1.2
+   Field     Register      Width  Encoding                                Release 1.3
    ========  ============  =====  ======================================  ===========
-   VERSION   ID 11:4       8      major in bits 11:8, minor in bits 7:4   0x12
-                                  (release 1.0 read 0x10, 1.1 read 0x11)
-   version   IDCODE 31:28  4      releases counted from 1 (release 1.0    3
-                                  read 1, 1.1 read 2)
+   VERSION   ID 11:4       8      major in bits 11:8, minor in bits 7:4   0x13
+                                  (release 1.0 read 0x10, 1.1 read 0x11,
+                                  1.2 read 0x12)
+   version   IDCODE 31:28  4      releases counted from 1 (release 1.0    4
+                                  read 1, 1.1 read 2, 1.2 read 3)
    ========  ============  =====  ======================================  ===========
 
-Release 1.2 therefore reads ID = 0x4C56_0128 with P = 8, and IDCODE =
-0x3B1D_0001.
+Release 1.3 therefore reads ID = 0x4C56_0138 with P = 8, and IDCODE =
+0x4B1D_0001.
 
 6 Test access port
 ==================
@@ -266,7 +285,7 @@ register that captures 0001. It has no boundary-scan register.
    ======  ============  ======  =============================================
    Code    Name          Length  Data register
    ======  ============  ======  =============================================
-   0001    IDCODE        32      0x3B1D_0001 in release 1.2 (bits 31:28
+   0001    IDCODE        32      0x4B1D_0001 in release 1.3 (bits 31:28
                                  version, 5.1; bits 27:12 part 0xB1D0; bits
                                  11:1 manufacturer 0; bit 0 1), selected in
                                  Test-Logic-Reset
@@ -278,8 +297,9 @@ register that captures 0001. It has no boundary-scan register.
 
 Registers shift least significant bit first. BIST_CTRL captures its last
 written value. Update-DR of BIST_CTRL with a nonzero mask starts a run and
-clears the status copy (done 0, abort 0, fail flags 0). Update-DR while a
-run is pending changes nothing.
+clears the status copy (done 0, abort 0, fail flags 0). With a zero mask it
+stores the value, starts nothing and keeps the status copy. Update-DR while
+a run is pending changes nothing.
 
 ``tdo`` is launched on the rising edge of ``tck``: it carries, in each tck
 cycle, the bit that IEEE 1149.1 requires in that cycle, but it changes at the

@@ -97,7 +97,8 @@ and 8, and 1920 or 1728 for PBCH (normal and extended cyclic prefix).
 ------------------
 
 An LLR is a 6-bit two's-complement number. A positive value favours a
-transmitted 0.
+transmitted 0. The demapper scales a noiseless bit to about 8. At magnitudes
+near 1 the shift of Section 5.1 loses the positive soft values.
 
 3 Descriptor and result
 =======================
@@ -167,7 +168,8 @@ candidate and returns exactly one error result with the descriptor's tag.
 After ERROR 1, 2 or a late last, the beats up to and including the next
 ``llr_last`` are discarded, so a late ``llr_last`` never starts a second
 candidate with the same tag. The next beat after that ``llr_last`` is a
-first beat.
+first beat. If that first beat carries ``llr_last``, it ends the candidate,
+and the next beat is a first beat.
 
 4 De-rate-matching
 ==================
@@ -333,7 +335,10 @@ trellis step takes 64/P cycles, in which P states are computed a cycle.
 
 A candidate holds the ACS array for 2K·64/P + (K + 10) + K·64/P cycles plus
 pipeline fill, about 2,030 at K = 80 and P = 8, which is within the bound
-of 3K·64/P + 300 = 2,220 cycles.
+of 3K·64/P + 300 = 2,220 cycles. The bound holds for an engine's steady
+interval between results in a sustained stream and, where the top limits
+the rate, for the block's interval per candidate times eight. A single
+candidate's latency is longer, 2,333 cycles from its last beat at K = 80.
 
 6.2 Issue order and bank mapping
 --------------------------------
@@ -476,9 +481,10 @@ The accumulators are single-buffered. A candidate holds them for its E/8
 beats plus its transfer of K + 1 words. At K = 80 and aggregation level 8
 that is about 153 cycles against about 254 cycles per candidate that eight
 engines consume. Short candidates at level 8 (K = 24: 72 + 25 cycles against
-79) and PBCH candidates (240 + 41 cycles) are limited by the top. Their
-bound of 3K·64/P + 300 cycles is still met, because idle engines are loaded
-first (about 790 cycles against 876 at K = 24).
+79) and PBCH candidates (240 + 41 cycles) are limited by the top. For them
+the bound of 3K·64/P + 300 cycles holds for the block's interval per
+candidate times eight (about 790 cycles against 876 at K = 24), as Section
+6.1 gives.
 
 8.2 Result merge
 ----------------
@@ -487,7 +493,8 @@ The results of the eight engines merge in a registered tree, a two-to-one
 merge per engine column and then a chain along the spine to the east edge.
 The last stage is a round-robin arbiter with a ninth input for the top's
 error results. The merge writes the engine number into each engine result.
-Results leave in completion order.
+Results of one engine leave in the order in which it was loaded. Across
+engines the order is free, and the tag identifies each result.
 
 9 Clocks, resets and crossings
 ==============================
@@ -504,6 +511,13 @@ flips a toggle whenever the synchronized acknowledge equals its toggle. The
 receiving side captures the shadow when the synchronized toggle differs from
 its acknowledge, then flips the acknowledge. The shadow is stable whenever it
 is captured, and the loop restarts by itself after a reset of either side.
+After a core reset the status side loads nothing for 32 ``core_clk`` cycles,
+and its open flag, a register that is low from the reset until then, is the
+level that crosses to ``pclk`` as STATUS bit 16. It is low for at least 36
+``core_clk`` cycles, so even the shortest core reset reaches ``pclk``. After
+an APB reset ``pready`` rises five ``pclk`` cycles after the synchronized
+reset ends, which is after the first status copy that the reset allows has
+arrived at any phase of the two clocks.
 
 The BIST start crosses from ``tck`` as a toggle. The core-side detector
 follows the synchronized toggle while the core is in reset or while the
@@ -981,3 +995,21 @@ After the change, the engine's cluster ``spare_traceback_4`` has 32 free
 cells of 40, and the top's ``spare_bay_0`` and ``spare_spine_3`` 39 each.
 Every kind of spare cell is still free in every cluster, so the reach of
 Section 14.2 holds for each kind.
+
+14.6 Release 1.3
+----------------
+
+Release 1.3 changes three things at the top, each in the interface
+specification: ``pready`` first rises after an APB reset once a status copy
+taken after the reset has arrived (Section 1.2), STATUS bit 16 follows the
+status crossing's open flag, so that every core reset reaches ``pclk``
+(Section 5), and CANDIDATES counts a first beat at its transfer on the LLR
+stream (Section 5). The version fields read 0x13 and 4. The change adds a
+bit to the APB side's settle count and takes the reset level from another
+register, so the top was laid out again from the patched netlist, with the
+flow and floorplan of release 1.1, rather than changed by metal alone. The
+outline, pins, engine positions, grid and bumps are unchanged, and the
+cells, the spare clusters and the scan chains are placed anew. The top's
+part of release 1.2 is in the patched RTL, so every spare of the top is
+free again. The engine is release 1.2's. The patches stand in
+``eco/release_1_3`` and apply after those of release 1.2.
