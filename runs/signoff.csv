@@ -39,6 +39,26 @@ barisal_lvd-release_1_2,setup_slack_ns,0.107402
 barisal_lvd-release_1_2,synth_cells,18255
 barisal_lvd-release_1_2,timed_endpoints,23434
 barisal_lvd-release_1_2,wire_length_um,299448
+barisal_lvd-release_1_3,bench_burst_ns,64654
+barisal_lvd-release_1_3,bench_k24_cycles,777
+barisal_lvd-release_1_3,bench_k80_cycles,2054
+barisal_lvd-release_1_3,bench_list_acs,8
+barisal_lvd-release_1_3,bench_steady_from_ns,6819
+barisal_lvd-release_1_3,bench_steady_to_ns,34783
+barisal_lvd-release_1_3,cell_area_um2,4070.66
+barisal_lvd-release_1_3,core_area_um2,197680
+barisal_lvd-release_1_3,die_area_um2,198359
+barisal_lvd-release_1_3,excepted_endpoints,1144
+barisal_lvd-release_1_3,exceptions,25
+barisal_lvd-release_1_3,hold_slack_ns,0.010388
+barisal_lvd-release_1_3,k80_cycles_over_bound,-166
+barisal_lvd-release_1_3,max_delays_ns,16.111
+barisal_lvd-release_1_3,period_ns,1.111
+barisal_lvd-release_1_3,power_mw,693.064
+barisal_lvd-release_1_3,setup_slack_ns,0.096141
+barisal_lvd-release_1_3,synth_cells,18355
+barisal_lvd-release_1_3,timed_endpoints,23436
+barisal_lvd-release_1_3,wire_length_um,304930
 lvd_engine,bench_k80_cycles,2054
 lvd_engine,bench_list_acs,8
 lvd_engine,bench_steady_from_ns,20841
