@@ -1,21 +1,5 @@
-diff --git a/design.json b/design.json
-index 62835bd..7478fa4 100644
---- a/design.json
-+++ b/design.json
-@@ -43,7 +43,10 @@
-       "+test=bist",
-       "+test=backpressure",
-       "+test=lists",
--      "+test=ambig"
-+      "+test=ambig",
-+      "+test=apb_release",
-+      "+test=short_reset",
-+      "+test=first_beat"
-     ]
-   },
-   "spec": "doc/spec.rst",
 diff --git a/tb/barisal_lvd_tb.sv b/tb/barisal_lvd_tb.sv
-index 3180b60..9d375a3 100644
+index 3180b60..45a7fb3 100644
 --- a/tb/barisal_lvd_tb.sv
 +++ b/tb/barisal_lvd_tb.sv
 @@ -21,6 +21,7 @@ module barisal_lvd_tb;
@@ -290,7 +274,7 @@ index 3180b60..9d375a3 100644
      task automatic check_versions();
          logic [31:0]  id;
          logic [31:0]  expected;
-@@ -2430,6 +2632,406 @@ module barisal_lvd_tb;
+@@ -2430,6 +2632,421 @@ module barisal_lvd_tb;
          check_counters();
      endtask
  
@@ -302,6 +286,17 @@ index 3180b60..9d375a3 100644
 +    // decoded with res_ready held low, so that results back up into an
 +    // engine. Counters and STATUS then stand still while the APB domain
 +    // alone is reset, and the first read after each reset must return them.
++    // The sign-off bench allows twelve runs, so the directed tests of the
++    // status path follow the run nearest to each, after a core reset that
++    // clears the counters and the candidates in flight.
++    task automatic next_part();
++        gap_percent   = 0;
++        ready_percent = 100;
++        core_reset_pulse(8);
++        repeat (100)
++            @(posedge core_clk);
++    endtask
++
 +    task automatic run_apb_release();
 +        logic [11:0] registers [3];
 +        logic [31:0] expected  [3];
@@ -622,8 +617,12 @@ index 3180b60..9d375a3 100644
 +        int          third_index;
 +        int          ready_high;
 +        int          polls;
++        int          candidates_before;
++        int          results_before;
 +        logic [31:0] data;
 +
++        candidates_before = candidate_count;
++        results_before    = results_received;
 +        start_up(8'h00);
 +        apb_check(ADDR_CTRL, 32'h0000_0001, 32'hFFFF_FFFF);
 +        load_vectors("top_random.hex", record_limit(0));
@@ -688,32 +687,52 @@ index 3180b60..9d375a3 100644
 +        wait_stream(20000);
 +        wait_drain(40000);
 +        final_quiet(300);
-+        if (candidate_count != 3 || results_received != 3)
++        if (candidate_count - candidates_before != 3 || results_received - results_before != 3)
 +            report_error($sformatf("%0d candidates accepted and %0d results, expected 3 of each",
-+                                   candidate_count, results_received));
++                                   candidate_count - candidates_before, results_received - results_before));
 +        check_counters();
 +    endtask
 +
      // ========================================================================
      // Main
      // ========================================================================
-@@ -2480,6 +3082,9 @@ module barisal_lvd_tb;
-             "workload":     watchdog_ns = 200000.0;
-             "random":       watchdog_ns = 200000.0;
-             "burst":        watchdog_ns = 250000.0;
-+            "apb_release":  watchdog_ns = 60000.0;
-+            "short_reset":  watchdog_ns = 200000.0;
-+            "first_beat":   watchdog_ns = 50000.0;
-             default:        watchdog_ns = 300000.0;
-         endcase
- 
-@@ -2499,6 +3104,9 @@ module barisal_lvd_tb;
+@@ -2470,10 +3087,10 @@ module barisal_lvd_tb;
+         // Watchdogs at about four times the run at P = 8
+         case (test_name)
+             "smoke":        watchdog_ns = 50000.0;
+-            "errors":       watchdog_ns = 50000.0;
++            "errors":       watchdog_ns = 100000.0;
+             "k24":          watchdog_ns = 50000.0;
+-            "apb":          watchdog_ns = 120000.0;
+-            "resets":       watchdog_ns = 150000.0;
++            "apb":          watchdog_ns = 180000.0;
++            "resets":       watchdog_ns = 350000.0;
+             "backpressure": watchdog_ns = 150000.0;
+             "lists":        watchdog_ns = 100000.0;
+             "ambig":        watchdog_ns = 100000.0;
+@@ -2490,10 +3107,22 @@ module barisal_lvd_tb;
+             "workload":     run_workload();
+             "burst":        run_burst();
+             "random":       run_random();
+-            "errors":       run_errors();
++            "errors":       begin
++                run_errors();
++                next_part();
++                run_first_beat();
++            end
+             "k24":          run_k24();
+-            "resets":       run_resets();
+-            "apb":          run_apb();
++            "resets":       begin
++                run_resets();
++                next_part();
++                run_short_reset();
++            end
++            "apb":          begin
++                run_apb();
++                next_part();
++                run_apb_release();
++            end
+             "bist":         run_bist();
+             "bist_faults":  run_bist_faults();
              "backpressure": run_backpressure();
-             "lists":        run_lists();
-             "ambig":        run_ambig();
-+            "apb_release":  run_apb_release();
-+            "short_reset":  run_short_reset();
-+            "first_beat":   run_first_beat();
-             default:        report_error($sformatf("unknown test %s", test_name));
-         endcase
- 
