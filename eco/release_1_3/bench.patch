@@ -1,5 +1,5 @@
 diff --git a/tb/barisal_lvd_tb.sv b/tb/barisal_lvd_tb.sv
-index 3180b60..45a7fb3 100644
+index 3180b60..bf18243 100644
 --- a/tb/barisal_lvd_tb.sv
 +++ b/tb/barisal_lvd_tb.sv
 @@ -21,6 +21,7 @@ module barisal_lvd_tb;
@@ -274,7 +274,7 @@ index 3180b60..45a7fb3 100644
      task automatic check_versions();
          logic [31:0]  id;
          logic [31:0]  expected;
-@@ -2430,6 +2632,421 @@ module barisal_lvd_tb;
+@@ -2430,6 +2632,586 @@ module barisal_lvd_tb;
          check_counters();
      endtask
  
@@ -603,6 +603,171 @@ index 3180b60..45a7fb3 100644
 +    endtask
 +
 +    // ------------------------------------------------------------------------
++    // Second core reset during the settle count
++    // ------------------------------------------------------------------------
++
++    localparam int  DOUBLE_RESETS = 5;
++    localparam int  SETTLE_CYCLES = 32;
++    localparam int  FIRST_GAP     = 16;
++    localparam real EDGE_GUARD_NS = 0.1;
++
++    // Two resets of four cycles, the second falling gap cycles after the
++    // first synchronized release, so that it comes while the settle count
++    // runs. The first fall is placed so that the end of the second settle
++    // time lies in the given band after a pclk rise. A count that went on
++    // across the second reset would open gap + 9 cycles early, at least
++    // 27.8 ns, and the train has a read due to show bit 16 set within 25 ns
++    // of any opening.
++    task automatic double_reset_reads(input int round, input int gap, input real band_low, input real band_high,
++                                      output real phase);
++        real   rise_ns [2][7];
++        real   clear_ns;
++        real   set_ns;
++        real   settled_ns;
++        real   zero_ns;
++        real   offset;
++        real   last_set_ns;
++        real   first_zero_ns;
++        int    searched;
++        bit    found;
++        int    reads_before;
++        int    reads_set;
++        int    reads_zero;
++        string name;
++
++        name     = $sformatf("double reset %0d, gap %0d", round, gap);
++        phase    = 0.0;
++        searched = 0;
++        do begin
++            @(negedge core_clk);
++            searched++;
++            offset = level_phase(FALL_LEAD + gap + 10 + SETTLE_CYCLES);
++            found  = offset >= band_low && offset <= band_high;
++        end while (!found && searched < 20000);
++        if (!found) begin
++            report_error($sformatf("%s: no core_clk edge ends the settle time %0.3f to %0.3f ns after a pclk rise",
++                                   name, band_low, band_high));
++            return;
++        end
++
++        for (int index = 0; index < TRAIN_DEPTH; index++)
++            train_address[index] = ADDR_STATUS;
++        train_until_ns = 1.0e12;
++        fork
++            begin
++                @(negedge pclk);
++                apb_read_train(TRAIN_DEPTH);
++            end
++            begin
++                repeat (FALL_LEAD)
++                    @(negedge core_clk);
++                for (int pulse = 0; pulse < 2; pulse++) begin
++                    rst_n <= 1'b0;
++                    for (int rise = 1; rise <= 6; rise++) begin
++                        @(posedge core_clk);
++                        rise_ns[pulse][rise] = $realtime;
++                        if (rise == 4) begin
++                            @(negedge core_clk);
++                            rst_n <= 1'b1;
++                            clear_outstanding();
++                        end
++                    end
++                    if (pulse == 0) begin
++                        repeat (gap)
++                            @(posedge core_clk);
++                        @(negedge core_clk);
++                    end
++                end
++                train_until_ns = rise_ns[1][6] + SETTLE_CYCLES * core_period + 10.0 * PCLK_PERIOD;
++            end
++        join
++
++        // Both synchronized levels end at their sixth rise
++        settled_ns = rise_ns[1][6] + SETTLE_CYCLES * core_period;
++        offset     = settled_ns - pclk_rise_ns;
++        phase      = offset - PCLK_PERIOD * $floor(offset / PCLK_PERIOD);
++        if (phase < band_low - 0.001 || phase > band_high + 0.001)
++            report_error($sformatf("%s: the settle time ended %0.3f ns after a pclk rise, planned %0.3f to %0.3f",
++                                   name, phase, band_low, band_high));
++
++        // Bit 16 is due from three pclk cycles after the first clear to the
++        // end of the second settle time, and must be 0 once three pclk
++        // cycles and one more read have passed after it. A read earlier than
++        // that end cannot show the opening, because the crossing only delays.
++        clear_ns      = rise_ns[0][3];
++        set_ns        = clear_ns + 3.0 * PCLK_PERIOD;
++        zero_ns       = settled_ns + 5.0 * PCLK_PERIOD;
++        last_set_ns   = 0.0;
++        first_zero_ns = 0.0;
++        reads_before  = 0;
++        reads_set     = 0;
++        reads_zero    = 0;
++        for (int index = 0; index < train_length; index++) begin
++            automatic real         done_ns = train_done_ns[index];
++            automatic logic [31:0] data    = train_data[index];
++            automatic string       reading = $sformatf("%s: STATUS read at %0.1f ns from the end of the settle time",
++                                                       name, done_ns - settled_ns);
++
++            if ({data[31:17], data[15:0]} !== 31'd0)
++                report_error($sformatf("%s returned %h, expected 0 outside bit 16", reading, data));
++            if (done_ns < clear_ns) begin
++                reads_before++;
++                if (data[16] !== 1'b0)
++                    report_error($sformatf("%s returned %h before the first reset, expected bit 16 clear",
++                                           reading, data));
++            end
++            if (done_ns > set_ns && done_ns <= settled_ns) begin
++                reads_set++;
++                if (data[16] !== 1'b1)
++                    report_error($sformatf("%s returned %h, expected bit 16 set until the end of the settle time",
++                                           reading, data));
++            end
++            if (done_ns >= zero_ns) begin
++                reads_zero++;
++                if (data[16] !== 1'b0)
++                    report_error($sformatf("%s returned %h, expected bit 16 clear", reading, data));
++            end
++            if (done_ns > clear_ns && data[16] === 1'b1)
++                last_set_ns = done_ns;
++            if (done_ns > set_ns && data[16] === 1'b0 && first_zero_ns == 0.0)
++                first_zero_ns = done_ns;
++        end
++        if (reads_before < 1 || reads_set < 4 || reads_zero < 2)
++            report_error($sformatf("%s: %0d reads before the reset, %0d due set and %0d due clear, expected 1, 4 and 2",
++                                   name, reads_before, reads_set, reads_zero));
++        $display("[%0.3f ns] %s: settle end %0.3f ns after a pclk rise, %0d reads, %0d due set, %0d due clear, bit 16 last set %0.1f ns and first clear %0.1f ns from the end",
++                 $realtime, name, phase, train_length, reads_set, reads_zero, last_set_ns - settled_ns,
++                 first_zero_ns - settled_ns);
++    endtask
++
++    // The rounds share the pclk period out in bands and take the gaps out
++    // of order.
++    task automatic run_double_reset();
++        real band;
++        real phase;
++        real phase_low;
++        real phase_high;
++
++        band       = (PCLK_PERIOD - 2.0 * EDGE_GUARD_NS) / DOUBLE_RESETS;
++        phase_low  = PCLK_PERIOD;
++        phase_high = 0.0;
++        for (int round = 0; round < DOUBLE_RESETS; round++) begin
++            double_reset_reads(round, FIRST_GAP + (3 * round) % DOUBLE_RESETS,
++                               EDGE_GUARD_NS + band * round + 0.001, EDGE_GUARD_NS + band * (round + 1) - 0.001,
++                               phase);
++            if (phase < phase_low)
++                phase_low = phase;
++            if (phase > phase_high)
++                phase_high = phase;
++            repeat (50)
++                @(posedge core_clk);
++        end
++        $display("[%0.3f ns] %0d double resets, settle ends from %0.3f to %0.3f ns after a pclk rise",
++                 $realtime, DOUBLE_RESETS, phase_low, phase_high);
++        check_counters();
++    endtask
++
++    // ------------------------------------------------------------------------
 +    // First beat counted while the block waits for an engine
 +    // ------------------------------------------------------------------------
 +
@@ -696,7 +861,7 @@ index 3180b60..45a7fb3 100644
      // ========================================================================
      // Main
      // ========================================================================
-@@ -2470,10 +3087,10 @@ module barisal_lvd_tb;
+@@ -2470,10 +3252,10 @@ module barisal_lvd_tb;
          // Watchdogs at about four times the run at P = 8
          case (test_name)
              "smoke":        watchdog_ns = 50000.0;
@@ -710,7 +875,7 @@ index 3180b60..45a7fb3 100644
              "backpressure": watchdog_ns = 150000.0;
              "lists":        watchdog_ns = 100000.0;
              "ambig":        watchdog_ns = 100000.0;
-@@ -2490,10 +3107,22 @@ module barisal_lvd_tb;
+@@ -2490,10 +3272,24 @@ module barisal_lvd_tb;
              "workload":     run_workload();
              "burst":        run_burst();
              "random":       run_random();
@@ -727,6 +892,8 @@ index 3180b60..45a7fb3 100644
 +                run_resets();
 +                next_part();
 +                run_short_reset();
++                next_part();
++                run_double_reset();
 +            end
 +            "apb":          begin
 +                run_apb();
