@@ -138,10 +138,15 @@ last global route, the router's violations and the cell area.
    T9   T8, balanced scan chains, bump list    sign-off TS11  +0.105    0.000     +0.008    0         0      4,025.3    release_1.rst
    T10  T9 with spares and revision cells      sign-off TS13  +0.107    0.000     +0.005    4         0      4,037.6    release_1_1.rst
    T11  T10 changed by metal alone, 1.2        sign-off TS15  +0.107    0.000     +0.004    --        0      4,037.6    release_1_2.rst
+   T12  T10's flow on the 1.3 RTL and R13      sign-off TS20  +0.096    0.000     +0.010    4         0      4,070.7    release_1_3.rst
    ===  =====================================  =============  ========  ========  ========  ========  =====  =========  =========================
 
-Run T11 is release 1.2's metal-only change of run T10's final database,
-on the views of run R13. Run T10 adds the spare cells and the revision
+Run T12 is release 1.3's top, laid out again by run T10's flow and
+floorplan from the release 1.3 netlist on the views of run R13, and signed
+off in runs TS20 and TSR6 from a clean clone. Its global route ended with
+8 tracks short on 4 gcell edges, as run T10's did. Run T11 is release
+1.2's metal-only change of run T10's final database, on the views of run
+R13. Run T10 adds the spare cells and the revision
 cells of release 1.1 on the views of run R12. Its sign-off run TS12 was made in the working folder,
 and runs TS13 and TSR2 on the same layout rebuilt from a clean clone. Its
 global route ended with 8 tracks short on 4 gcell edges, as run T9's did,
