@@ -22,13 +22,15 @@ SS, TT and FF. No abstract or timing model of ``barisal_lvd`` itself is
 built, so the chip times the block from its netlist and parasitics with the
 engine's Liberty views.
 
-These notes describe release 1.2. Unless a table names another source,
-their figures come from release 1.1: the engine's sign-off run S8 of
-layout R12 and the top's sign-off run TS13 of layout T10, both layouts as
-commit ``f70f3ff`` builds them, recorded in *Runs R12 and T10: ECO
-provision and release 1.1*. Release 1.2 changed those layouts by metal
-alone, and Section 7.3 gives what it changed for the chip. Its runs S10
-and TS15 are recorded in *Runs R13 and T11: release 1.2 by metal alone*.
+These notes describe release 1.3. Unless a table names another source,
+the engine's figures come from release 1.1's sign-off run S8 of layout
+R12, as commit ``f70f3ff`` builds it, recorded in *Runs R12 and T10: ECO
+provision and release 1.1*, and the top's from release 1.3's sign-off run
+TS20 of layout T12, recorded in *Layout T12 and runs S14, TS20, SR6 and
+TSR6: release 1.3*. Release 1.2 changed the engine by metal alone, and
+release 1.3 laid the top out again. Sections 7.3 and 7.4 give what each
+changed for the chip. Release 1.2's runs S10 and TS15 are recorded in
+*Runs R13 and T11: release 1.2 by metal alone*.
 The SRAM power split of Section 5.5 comes from release 1.0's runs S6 and
 TS11, whose power runs S8 and TS13 repeat within 0.1 mW. Each figure is
 given once, here.
@@ -92,7 +94,7 @@ M8 and M9 over the rest of its outline, so no chip wire may cross it.
 Every signal pin is on M4, on the west or the east edge, with at least two
 M4 tracks (0.096 um) between pins. The north and south edges carry no pins.
 The pin script holds each group to a window of its edge, and the table
-below gives that window and the span where the pins of run TS13 lie,
+below gives that window and the span where the pins of run TS20 lie,
 measured from the south-west corner.
 
 .. table:: Pin map
@@ -101,12 +103,12 @@ measured from the south-west corner.
    Group   Edge   Ports                                                  Pins  Window (um)      Placed (um)
    ======  =====  =====================================================  ====  ===============  ===============
    scan    west   ``scan_en``, ``scan_in[34:0]``, ``scan_out[34:0]``     71    75.69 - 138.76   75.708 - 138.684
-   clock   west   ``core_clk``, ``rst_n``                                2     145.07 - 170.29  152.700 - 169.596
+   clock   west   ``core_clk``, ``rst_n``                                2     145.07 - 170.29  152.700 - 170.268
    LLR     west   ``llr_valid``, ``llr_ready``, ``llr_last``,            83    176.60 - 245.98  176.604 - 184.476
                   ``llr_data[47:0]``, ``llr_desc[31:0]``
    APB     west   ``pclk``, ``presetn`` and the APB4 ports               90    252.29 - 299.59  252.348 - 299.580
    TAP     west   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``         5     302.75 - 312.21  302.844 - 303.228
-   result  east   ``res_valid``, ``res_ready``, ``res_data[95:0]``       98    94.61 - 220.75   164.412 - 173.724
+   result  east   ``res_valid``, ``res_ready``, ``res_data[95:0]``       98    94.61 - 220.75   162.972 - 172.284
    ======  =====  =====================================================  ====  ===============  ===============
 
 The demapper must sit beside the west edge, because the LLR input budget of
@@ -122,17 +124,17 @@ results on the east edge.
 ``core_clk``, ``pclk`` and ``tck`` are asynchronous to each other and enter
 on the west edge. Each drives its own clock tree inside the block. The
 table below gives the mean insertion delay from the pin to the block's own
-registers in run TS13, which Section 4 refers to. The engines' registers are
+registers in run TS20, which Section 4 refers to. The engines' registers are
 reached through the engines' own trees.
 
-.. table:: Clocks and insertion delay, run TS13
+.. table:: Clocks and insertion delay, run TS20
 
    ============  ========  ===========  ===========  ===========
    Clock         Period    SS (ns)      TT (ns)      FF (ns)
    ============  ========  ===========  ===========  ===========
-   ``core_clk``  1.111 ns  0.586        0.425        0.332
-   ``pclk``      5 ns      0.106        0.074        0.057
-   ``tck``       40 ns     0.365        0.269        0.214
+   ``core_clk``  1.111 ns  0.591        0.426        0.331
+   ``pclk``      5 ns      0.129        0.090        0.069
+   ``tck``       40 ns     0.390        0.292        0.234
    ============  ========  ===========  ===========  ===========
 
 3.2 Reset of each domain
@@ -219,7 +221,7 @@ start-up sequence serves both releases.
 Input and output delays are counted from the clock edge as it arrives at
 the block's registers, taken as the mean insertion delay of Section 3.1.
 The chip's clock at a block pin must therefore lead the edge that its
-budget assumes by that insertion delay, for example by 0.586 ns for
+budget assumes by that insertion delay, for example by 0.591 ns for
 ``core_clk`` at SS. Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the
 constraints. Setup uncertainty is 33 ps, hold uncertainty 8 ps, and cells
 and wires are derated by 5% early and late.
@@ -266,21 +268,19 @@ domain. ``scan_in`` and ``scan_out`` are timed against both ``core_clk`` and
 
 The block meets these budgets with the slack below, on extracted wires with
 the engines timed by their Liberty views. The worst functional setup path
-at SS runs from engine 0's result port into the result merge's first
-register, and at FF from ``res_ready`` into the APB counters. The worst
-functional hold path at FF runs from ``pwdata`` into the CTRL register, and
-the worst shift hold path from ``scan_in[33]`` into the first flop of its
-chain.
+at SS runs from ``res_ready`` into the output stage of the result merge,
+and at FF from ``res_ready`` into the APB counters. The worst hold path at
+FF, in both modes, runs from ``pstrb[0]`` into the CTRL register.
 
-.. table:: Slack of run TS13 (ns)
+.. table:: Slack of run TS20 (ns)
 
    =============  ========  ========  ========
    Figure         SS        TT        FF
    =============  ========  ========  ========
-   Setup, func    +0.107    +0.213    +0.257
-   Hold, func     +0.029    +0.016    +0.006
-   Setup, shift   +5.060    +5.344    +5.499
-   Hold, shift    +0.020    +0.012    +0.005
+   Setup, func    +0.096    +0.210    +0.263
+   Hold, func     +0.023    +0.016    +0.010
+   Setup, shift   +4.622    +5.042    +5.276
+   Hold, shift    +0.023    +0.016    +0.010
    =============  ========  ========  ========
 
 5 Power
@@ -327,7 +327,7 @@ drop found.
    Level            At 1.25 x peak  At peak  VDD             VSS             Run
    ===============  ==============  =======  ==============  ==============  ======
    ``lvd_engine``   1.0%            0.8%     0.61% (4.3 mV)  0.65% (4.6 mV)  S8
-   ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS13
+   ``barisal_lvd``  2.0%            1.6%     1.18% (8.2 mV)  1.18% (8.2 mV)  TS20
    ===============  ==============  =======  ==============  ==============  ======
 
 Sign-off reads the feed points from ``signoff/barisal_lvd.bumps.toml``,
@@ -352,9 +352,9 @@ peak workload.
    one engine, SRAM macros                73.9        S8
    one engine, cells                      11.8        S8
    one engine                             85.7        S8
-   eight engines, 85.8 mW each            686.4       TS13
-   top's own cells                        6.7         TS13
-   block                                  693.1       TS13
+   eight engines, 85.8 mW each            686.4       TS20
+   top's own cells                        6.7         TS20
+   block                                  693.1       TS20
    =====================================  ==========  ======
 
 5.5 SRAM power
@@ -568,27 +568,30 @@ nearest to each.
    =====================  =========  ======  ======
 
 The top's clusters lie along the spine and in the bay, as the table below
-gives.
+gives for the release 1.3 layout, each with the registers nearest to it at
+global placement and the centre of its cells in the final layout.
+Clusters ``spare_spine_3`` and ``spare_spine_9`` each serve one register,
+which global placement had put far from the others.
 
 .. table:: Top spare clusters
 
    ==================  =========  ======  ======
    Cluster             Registers  x (um)  y (um)
    ==================  =========  ======  ======
-   ``spare_bay_0``           144     7.4   245.1
-   ``spare_bay_1``           159    37.8   216.5
-   ``spare_spine_0``       1,169   199.6   160.6
-   ``spare_spine_1``         257   597.4   169.3
-   ``spare_spine_2``         138   414.8   168.7
-   ``spare_spine_3``          24    76.2   176.3
-   ``spare_spine_4``         181   316.6   170.2
-   ``spare_spine_5``          68   515.8   170.4
-   ``spare_spine_6``         721   163.9   146.2
-   ``spare_spine_7``         302   269.2   173.4
-   ``spare_spine_8``         274   352.5   170.6
-   ``spare_spine_9``         156   463.2   171.4
-   ``spare_spine_10``      1,180   232.0   154.0
-   ``spare_spine_11``        824   149.1   170.5
+   ``spare_bay_0``           146    10.2   239.8
+   ``spare_bay_1``           159    51.2   217.2
+   ``spare_spine_0``       1,101   215.1   157.0
+   ``spare_spine_1``         251   597.4   168.6
+   ``spare_spine_2``         168   414.1   169.0
+   ``spare_spine_3``           1    86.6   139.3
+   ``spare_spine_4``          76   535.2   170.5
+   ``spare_spine_5``         317   308.4   169.0
+   ``spare_spine_6``         448   132.4   174.8
+   ``spare_spine_7``       1,325   181.0   160.1
+   ``spare_spine_8``       1,206   245.6   160.7
+   ``spare_spine_9``           1   209.7   176.2
+   ``spare_spine_10``        243   358.6   170.6
+   ``spare_spine_11``        155   472.9   168.5
    ==================  =========  ======  ======
 
 7.2 Revision fields
@@ -678,18 +681,18 @@ lists them.
    Top slack (Section 4)           the engines are placed as abstracts and timed by
                                    their Liberty views. A flat analysis of the
                                    final netlists and parasitics of both levels
-                                   gave setup +96.5 ps at SS, and hold +6.1 ps
-                                   at FF in functional mode and +3.4 ps in
-                                   shift mode, in release 1.2 (release 1.1:
-                                   +96.6, +6.0 and +3.4 ps).
+                                   gave setup +90.4 ps at SS, and hold +10.2 ps
+                                   at FF in functional and in shift mode, in
+                                   release 1.3 (release 1.2: +96.5, +6.1 and
+                                   +3.4 ps).
    IR drop and power (Section 5)   SRAM power comes from the typical views and the
                                    macro power that the specification states, the
                                    activity from a simulation without cell delays
                                    (no glitch power)
    ==============================  ==================================================
 
-In release 1.2 the engine is signed off (runs S10 and SR3). The top is not
-signed off: its whole run TS15 ended with SIGNOFF OPEN, every check passed
+In release 1.3 the engine is signed off (runs S14 and SR6). The top is not
+signed off: its whole run TS20 ended with SIGNOFF OPEN, every check passed
 but the mutant score of its testbench, and its run at the release bars
-(TSR3) fails on that item. Release 1.1 stood the same way (runs S8, SR2,
-TS13 and TSR2).
+(TSR6) fails on that item. Releases 1.1 and 1.2 stood the same way (runs
+S8, SR2, TS13 and TSR2, and S10, SR3, TS15 and TSR3).
