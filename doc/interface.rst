@@ -233,8 +233,9 @@ can be before its transfer on ``res``, and a decoded result at its transfer
 on ``res``. The counters wrap at 65,536 and clear on a core reset. STATUS
 bit 16 reads 1 while the core is in reset and until 32 ``core_clk`` cycles
 after the synchronized reset ends, each change seen up to three ``pclk``
-cycles late, and STATUS, CANDIDATES and OUTCOMES read their reset values
-while it reads 1.
+cycles late, and STATUS bits 15:0, CANDIDATES and OUTCOMES read their
+reset values while it reads 1, from the second ``pclk`` cycle in which it
+reads 1.
 
 ENABLE = 0 holds ``llr_ready`` low at the next first beat. A candidate whose
 first beat has been accepted completes. ENGINE_MASK = 0 with ENABLE = 1

@@ -227,6 +227,17 @@ views back (``merged_gds: PASS barisal_lvd, 8 x lvd_engine merged``,
   window of about 15 ns. The double-reset part reads STATUS alone with the
   core idle, so a status copy in flight at a reset is not tested. Both
   rely on the bench's core period of 1.111 ns to reach their phases.
+- The interface specification, Section 5, had STATUS, CANDIDATES and
+  OUTCOMES read their reset values whenever STATUS bit 16 reads 1. The
+  register file takes bit 16 from the synchronized level and the rest
+  from the status copy, which a flag hides once the level has cleared it,
+  one ``pclk`` cycle after bit 16 first reads 1 (``top_apb``). A read
+  that completes in that cycle returns bit 16 with the values of before
+  the reset, as in release 1.2, within the read window of Section 2.1.
+  The section now gives the reset values from the second cycle. The
+  directed tests do not check that cycle's STATUS bits 15:0, since no
+  engine holds a candidate while they read STATUS, and they accept a
+  counter read there with its old value or 0.
 - The edge at which ``llr_ready`` may first rise after a core reset, which
   the interface now gives, was not measured here.
 - The sign-off runs were made at commit ``8091cbf``, before the
